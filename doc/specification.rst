@@ -1,0 +1,319 @@
+JADE block specification
+========================
+
+JADE is the joint angle-delay estimator of the Marigold-JADE specification. It
+takes uplink channel estimates for an 8-antenna row and 48 subcarrier groups,
+forms the forward-backward smoothed covariance of every 3-antenna by 4-group
+subarray in the real domain of the unitary transform, finds its eigenvectors
+with cyclic Jacobi sweeps and solves the angle and delay shift-invariance
+equations for up to four paths. Each estimate leaves as one result frame with
+an angle, a delay and a power for every path.
+
+The block is one flat ASAP7 hard macro clocked at 1.05 GHz, with about 85,000
+cells and ten SRAMs. The base-station SoC places four copies, one per sector
+group. Every target holds at the SS corner (0.63 V, 100 C) with 5% on-chip
+variation, and hold is also met at FF.
+
+This page gives the block as a whole: its units, formats, internal interfaces,
+clocks and resets, floorplan and budgets. Each unit's own section follows it.
+The ports and registers, as software and the SoC see them, are in the
+interface description (`JADE interface`).
+
+Data flow
+---------
+
+Data moves west to east, through the floorplan as through the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Stream input
+     - ``jade_stream_in``
+     - AXI4-Stream subordinate with a two-entry skid buffer, frame check,
+       writes the free input buffer, tags each frame with its sequence number
+       and configuration
+   * - Input buffers
+     - ``jade_inbuf`` (two)
+     - one ``fakeram_256x64`` each, used ping-pong
+   * - Covariance unit
+     - ``jade_cov``
+     - snapshot window, unitary transform, 16 multipliers, read-add-write of
+       78 entries, three matrix slots, block exponent and engine loads
+   * - Accumulator banks
+     - ``jade_bank`` (eight)
+     - one ``fakeregfile_32x46`` each
+   * - Solver engines
+     - ``jade_engine`` (``NUM_ENGINES``, default 2)
+     - flip-flop register file, CORDIC rotation lane, CORDIC angle unit,
+       pivot sequencer
+   * - Output unit
+     - ``jade_out``
+     - subspace selection, shift-invariance least squares, pairing, path
+       power, result frames
+   * - Register block
+     - ``jade_regs``
+     - AHB-Lite subordinate, configuration, status, counters, interrupt, and
+       the crossings to the core clock
+   * - Clock, reset and crossing cells
+     - ``jade_clock_gate``, ``jade_sync``, ``jade_reset_sync``,
+       ``jade_handshake``
+     - wrappers of the ICG cell, synchronisers and the request and
+       acknowledge handshake
+
+Matrices go to the engines in turn (matrix n to engine n mod ``NUM_ENGINES``)
+and the output unit takes them back in the same order, so results leave in
+input order.
+
+Cycle budget
+------------
+
+One estimate may take at most 5,600 core cycles in sustained operation
+(5.33 us at 1.05 GHz), and one engine at most 11,000 cycles a matrix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work per estimate
+     - Budget, core cycles
+   * - Stream input
+     - 192 words of 64 bits, one a cycle
+     - 192
+   * - Covariance
+     - 270 snapshots of 10 cycles, window fill, one engine load
+     - 2,700 + 300
+   * - One engine
+     - load, 6 sweeps of 66 pivots at 26 cycles, result copy
+     - 10,416 of 11,000
+   * - Output unit
+     - selection, two least-squares solves, pairing, angles, frame
+     - 5,000 at most
+
+With two engines the sustained interval is half the engine's matrix time, about
+5,210 cycles, which leaves 7% of margin against 5,600.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer arithmetic. Where a value is
+narrowed, it is rounded half to even: the dropped bits are compared with one
+half of the new LSB, and an exact half rounds to the even neighbour. The
+function ``rne(x, n)`` below means ``x`` divided by ``2**n`` and rounded that
+way (for ``n`` of zero or less it is ``x * 2**-n``, exact).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Channel estimate sample
+     - 16-bit I and 16-bit Q, signed integers
+   * - Transformed snapshot (``u``, ``v``)
+     - 17-bit signed integers
+   * - Covariance entry in the banks
+     - 46-bit signed integer, exact sum
+   * - Matrix word in an engine
+     - 18-bit signed integer ``m``; the entry is ``m * 2**s`` with the
+       matrix's block exponent ``s``
+   * - Block exponent ``s``
+     - 6-bit signed integer, -16 to 31
+   * - Eigenvector word
+     - 14-bit signed, Q2.12 (4,096 is 1.0), so the identity is exact
+
+Covariance index
+~~~~~~~~~~~~~~~~
+
+The snapshot index of antenna offset ``i`` (0 to 2) and group offset ``j`` (0
+to 3) is ``m = 3*j + i``. The 78 upper-triangle entries ``(r, c)`` with
+``r <= c`` are numbered row by row,
+``e(r, c) = 12*r - r*(r-1)/2 + (c - r)``, so ``e(0,0) = 0``, ``e(0,11) = 11``,
+``e(1,1) = 12`` and ``e(11,11) = 77``.
+
+Block exponent
+~~~~~~~~~~~~~~
+
+With ``T`` the trace of the finished 46-bit matrix (always 0 or positive) and
+``b`` its bit length, ``s = b - 16`` when ``T > 0`` and ``s = 0`` when
+``T = 0``. Each of the 78 entries loads as ``rne(a, s)``. The scaled trace then
+lies in ``[2**15, 2**16]``, every entry's magnitude is at most the trace, and
+no word overflows 18 bits in any sweep because the trace bounds every
+eigenvalue.
+
+Internal interfaces
+-------------------
+
+These are the signals between units at the top level, all on ``core_clk``
+unless said otherwise. ``rst_n`` is the core's synchronised reset, active low.
+
+Frame tag
+~~~~~~~~~
+
+A tag travels with each frame from the stream input to the output unit, so the
+configuration that a frame uses is the one that held when its first word was
+accepted. Software changes therefore never split a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``seq``
+     - 8
+     - frame sequence number, counting accepted good frames from 0 after core
+       reset, modulo 256
+   * - ``max_paths``
+     - 3
+     - largest path count to report, 1 to 4
+   * - ``rel_threshold``
+     - 8
+     - eigenvalue threshold as a fraction of the largest, Q0.8
+   * - ``abs_floor``
+     - 16
+     - absolute floor of the largest eigenvalue, see the output unit
+
+The tag is 35 bits, packed ``{abs_floor, rel_threshold, max_paths, seq}`` with
+``seq`` in the low bits.
+
+Input buffers
+~~~~~~~~~~~~~
+
+``jade_inbuf`` has a write side (``wr_en``, ``wr_addr[7:0]``,
+``wr_data[63:0]``), driven by the stream input, and a read side (``rd_en``,
+``rd_addr[7:0]``, ``rd_data[63:0]``), driven by the covariance unit. A read's
+data is valid two cycles after ``rd_en`` (one in the macro and one in the
+wrapper's output register). Ownership is exclusive: the stream input writes a
+buffer only while its ``full`` flag is clear, and the covariance unit reads it
+only while the flag is set, so the two sides never meet on one buffer.
+
+The stream input sets ``buf_full[b]`` and ``buf_tag[b]`` when the last word of
+a good frame has been written. The covariance unit pulses ``buf_release[b]``
+when it has read all it needs; the flag clears on the next edge. Buffers fill
+and drain in turn, starting with buffer 0.
+
+Accumulator banks
+~~~~~~~~~~~~~~~~~
+
+``jade_bank`` has ``rd_en``, ``rd_addr[4:0]``, ``rd_data[45:0]`` (valid two
+cycles after ``rd_en``, registered in the wrapper) and ``wr_en``,
+``wr_addr[4:0]``, ``wr_data[45:0]``. Entry ``e`` of slot ``s`` lives in bank
+``e mod 8`` at address ``10*s + e div 8``. The write mask is tied high inside
+the wrapper.
+
+Engine load
+~~~~~~~~~~~
+
+The covariance unit loads one engine at a time over a shared bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``eng_idle[e]``
+     - 1 each
+     - engine to covariance
+     - engine ``e`` holds no matrix and can take a load
+   * - ``load_valid``
+     - 1
+     - covariance to engines
+     - a load word this cycle
+   * - ``load_sel``
+     - 2
+     - covariance to engines
+     - the engine that takes it
+   * - ``load_addr``
+     - 7
+     - covariance to engines
+     - matrix word ``e(r, c)``, 0 to 77, in any order
+   * - ``load_data``
+     - 18
+     - covariance to engines
+     - the scaled entry
+   * - ``load_last``
+     - 1
+     - covariance to engines
+     - last word; the engine latches ``load_exp`` and ``load_tag`` with it
+       and starts its sweeps
+   * - ``load_exp``
+     - 6
+     - covariance to engines
+     - block exponent ``s``
+   * - ``load_tag``
+     - 35
+     - covariance to engines
+     - the frame tag
+
+Engine results
+~~~~~~~~~~~~~~
+
+When its sweeps are done, an engine raises ``eng_done[e]`` and holds its
+register file, ``eng_exp[e]`` and ``eng_tag[e]``. The output unit reads it
+through two read ports: ``res_rd_en[e]``, ``res_addr0[e]``, ``res_addr1[e]``
+(8 bits each) and ``res_data0[e]``, ``res_data1[e]`` (18 bits each, valid two
+cycles after the address). Word addresses 0 to 77 are the matrix words
+``e(r, c)``, so the eigenvalues are the diagonal words. Word ``78 + 12*c + k``
+is ``V[k][c]``, element ``k`` of the eigenvector of eigenvalue ``c``, sign
+extended to 18 bits. The output unit pulses ``res_release[e]`` once it has
+copied what it needs, and the engine then becomes idle.
+
+Configuration, status and events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``jade_regs`` holds the configuration in the fabric domain and sends it across
+by handshake. On the core side it gives ``cfg_valid`` (a configuration has
+arrived since the core's reset ended), ``cfg_max_paths``,
+``cfg_rel_threshold`` and ``cfg_abs_floor``. The stream input accepts no word
+while ``cfg_valid`` is low. The core side reports back single-cycle event
+pulses (``ev_frame_in``, ``ev_frame_bad``, ``ev_result_out``) and the values
+``eng_matrix_cycles`` (16 bits, the last finished matrix of any engine) and
+``eng_max_turnaround`` (4 bits, the largest pivot turnaround since reset), which
+cross by the same kind of handshake.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Scan shift
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.952 ns (1.05 GHz)
+     - 10 ns
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+The constraints name the clocks after their ports in both modes, ``func`` and
+``shift``. Setup uncertainty is 30 ps on ``core_clk`` and 75 ps on
+``fabric_clk``, and hold uncertainty 8 ps, in both modes.
+
+Resets and test
+---------------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
+and released through a two-stage synchroniser in their own domain
+(``jade_reset_sync``). Every other flip-flop has a synchronous reset or none,
+because no ASAP7 scan flip-flop has an asynchronous reset. Ports that signal a
+transfer (``s_axis_tready``, ``m_axis_tvalid``, ``ahb_hreadyout``) are gated
+after their flip-flops by the synchronised reset, which falls at once, so no
+transfer completes in reset. ``jade_clock_gate`` opens its gate while its
+domain is in reset, so that synchronous resets reach the flip-flops behind it.
+
+``test_mode`` is held high through manufacturing test and bypasses both reset
+synchronisers. ``scan_en`` selects shift, and also forces every clock gate
+open, so that shift always clocks every chain while capture sees the
+functional enables. There are 16 scan chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``: chains 0 to 14 on ``core_clk`` and chain 15 on
+``fabric_clk``. Scan flip-flops are placed after synthesis. ASAP7's scan
+flip-flop has only an inverted output, so each chain inverts.
