@@ -1,0 +1,423 @@
+JADE interface
+==============
+
+JADE takes channel estimates on an AXI4-Stream, returns one result frame per
+estimate on a second AXI4-Stream, and is set up and watched by software through
+a 32-bit AHB-Lite register port with one interrupt. Both streams run on
+``core_clk``. The register port and the interrupt run on ``fabric_clk``, which
+is asynchronous to it. The testbench is written from this page.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 11 52
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     - 
+     - core clock, 1.05 GHz
+   * - ``fabric_clk``
+     - 1
+     - in
+     - 
+     - register port clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``fabric_rst_n``
+     - 1
+     - in
+     - async
+     - register port reset, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - core
+     - channel-estimate word
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - core
+     - word valid
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - core
+     - last word of a frame
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - core
+     - JADE accepts the word
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - core
+     - result word
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - core
+     - result word valid
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - core
+     - last word of a result frame
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - core
+     - the receiver takes the word
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - fabric
+     - JADE is selected
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - fabric
+     - byte address within JADE
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - fabric
+     - transfer type
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - fabric
+     - write when high
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - fabric
+     - transfer size, only ``010`` (32 bits) is served
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - fabric
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - 1
+     - in
+     - fabric
+     - the bus's ready, high whenever no data phase is stalled
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - fabric
+     - JADE ends its data phase
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - fabric
+     - read data
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - fabric
+     - ERROR response when high
+   * - ``irq``
+     - 1
+     - out
+     - fabric
+     - interrupt, active high level
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - scan shift, low in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     - 
+     - manufacturing test, low in functional mode
+   * - ``scan_in``
+     - 16
+     - in
+     - 
+     - scan chain inputs, chain 15 on ``fabric_clk``, the rest on ``core_clk``
+   * - ``scan_out``
+     - 16
+     - out
+     - 
+     - scan chain outputs
+
+Every output comes from a flip-flop. ``s_axis_tready``, ``m_axis_tvalid``,
+``ahb_hreadyout`` and ``ahb_hresp`` also pass through a gate that pulls them
+low as soon as their domain's reset is asserted.
+
+Channel-estimate stream
+-----------------------
+
+.. include:: interface/stream_in.rst
+
+Result stream
+-------------
+
+.. include:: interface/result.rst
+
+Register map
+------------
+
+Registers are 32 bits wide at word offsets within the 4 KiB window. Reserved
+bits read as 0 and ignore writes. Every offset not listed is unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4A41_4445
+     - "JADE" in ASCII
+   * - 0x004
+     - ``VERSION``
+     - RO
+     - 0x0100_0002
+     - [31:24] major 1, [23:16] minor 0, [7:0] engine count (2 here)
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0x0000_0000
+     - [0] ``CLEAR_COUNTERS``: writing 1 sets the three counters to 0. Reads
+       as 0.
+   * - 0x00C
+     - ``CONFIG``
+     - RW
+     - 0x0100_2004
+     - [31:16] ``ABS_FLOOR``, [15:8] ``REL_THRESHOLD`` (Q0.8),
+       [2:0] ``MAX_PATHS``
+   * - 0x010
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x0000_0000
+     - [2] ``FRAME_IN``, [1] ``FRAME_BAD``, [0] ``RESULT_OUT``. A bit is set
+       by its event and cleared by writing 1.
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0000
+     - [2:0] enables, bits as in ``IRQ_STATUS``
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - [1] ``CONFIG_PENDING``, [0] ``CORE_RESET``
+   * - 0x020
+     - ``FRAMES_IN``
+     - RO
+     - 0x0000_0000
+     - good frames accepted on the input stream
+   * - 0x024
+     - ``FRAMES_BAD``
+     - RO
+     - 0x0000_0000
+     - frames dropped by the input's frame check
+   * - 0x028
+     - ``RESULTS_OUT``
+     - RO
+     - 0x0000_0000
+     - result frames sent, counted at their last word
+   * - 0x030
+     - ``MATRIX_CYCLES``
+     - RO
+     - 0x0000_0000
+     - [15:0] core cycles of the last matrix finished by any engine
+   * - 0x034
+     - ``MAX_TURNAROUND``
+     - RO
+     - 0x0000_0000
+     - [3:0] the largest pivot turnaround of any engine since the core reset
+
+``CONFIG`` fields go to the core as one word, and the frame tag takes them when
+a frame's first word is accepted. ``MAX_PATHS`` is 1 to 4. A write of 0 stores
+1, and a write of 5 to 7 stores 4, so the register reads back the value in use.
+``ABS_FLOOR`` and ``REL_THRESHOLD`` are used as the output unit's section of the
+specification describes.
+
+``CORE_RESET`` is high while the core is in reset, as seen through a
+synchroniser on ``fabric_clk``. It rises within 3 fabric cycles of
+``core_rst_n`` falling, and falls at most 3 core cycles plus 3 fabric cycles
+after ``core_rst_n`` rises. ``CONFIG_PENDING`` is high from a write to
+``CONFIG``, a fabric reset or a core reset until the core holds that
+configuration. With the core out of reset it falls within 20 fabric cycles of
+the end of the write's data phase. When both bits read 0, the core holds the
+value of ``CONFIG`` and ``cfg_valid`` is high.
+
+The three counters wrap at 2^32. Each event reaches its counter and its
+``IRQ_STATUS`` bit within 35 core cycles, and ``MATRIX_CYCLES`` and
+``MAX_TURNAROUND`` follow the engines within the same time. A core reset sets
+both figures back to 0, and the registers show that within the same time after
+the release.
+
+Register port
+-------------
+
+The register port is an AHB-Lite subordinate. A transfer is a NONSEQ or SEQ
+address phase with ``ahb_hsel`` and ``ahb_hready`` high. Writes take effect at
+the end of their data phase, and a read returns the register as it stood at the
+end of its address phase, or at the end of its wait state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Address phase
+     - Response
+     - Wait states
+   * - read or write of a mapped register, 32 bits, word-aligned
+     - OKAY
+     - 0
+   * - read in the data phase of an OKAY write, to any register
+     - OKAY
+     - 1
+   * - unmapped offset, ``ahb_haddr[1:0]`` not 0, ``ahb_hsize`` not ``010``,
+       or a write to a read-only register
+     - ERROR, nothing changes
+     - 1, then the second ERROR cycle
+   * - IDLE or BUSY with ``ahb_hsel`` high
+     - OKAY
+     - 0
+
+The ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
+``ahb_hresp`` high, the second with both high. An address phase presented during
+the second cycle is accepted as usual, and the manager can cancel it by driving
+IDLE. The one wait state after a write lets a read see the write and all its
+effects, for example ``STATUS.CONFIG_PENDING`` after a ``CONFIG`` write or a
+counter after ``CLEAR_COUNTERS``. A read after a refused write gets no wait
+state.
+
+Every register is served while the core is in reset. A ``CONFIG`` write is
+stored and reaches the core after its reset, and the counters and figures hold
+their values.
+
+The block remembers an open data phase in a flip-flop that follows the bus
+through its own reset, because it must answer that data phase after the reset.
+The system must therefore drive ``ahb_hready`` high whenever no data phase is
+stalled, as an AHB-Lite interconnect does, including at least one fabric edge
+during the power-up reset. A bench that connects ``ahb_hreadyout`` straight
+back to ``ahb_hready`` breaks this rule, because ``ahb_hreadyout`` is low in
+reset.
+
+Interrupt
+---------
+
+``irq`` is a flip-flop that goes high one fabric cycle after any bit of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set, and low one cycle after no such
+pair remains. It is a level, cleared by writing 1 to the status bits or by a
+fabric reset. A fabric reset clears it on the first fabric edge after the
+assertion.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flip-flops of
+its own clock. The Resets page of the specification derives the minimum lengths
+below and tells what each reset does inside. A reset at least this long may come at any
+time, from any state and with either clock phase. Both clocks must run during
+every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - In the other clock
+   * - ``core_rst_n``
+     - 10 core cycles (9.5 ns)
+     - 4 fabric cycles
+   * - ``fabric_rst_n``
+     - 11 fabric cycles (27.5 ns)
+     - 29 core cycles
+
+When both are asserted together, as at power-up, each must meet its own
+minimum, and their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - ``core_rst_n`` alone
+     - ``fabric_rst_n`` alone
+   * - ``s_axis_tready``
+     - low at once, and low after the release until the configuration has
+       arrived again
+     - unaffected
+   * - ``m_axis_tvalid``
+     - low at once
+     - unaffected
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - unaffected
+     - low at once. A data phase open across the reset, or an address phase
+       that ends while the domain is still in reset, ends with ERROR after the
+       release. That includes address phases ending on the first two fabric
+       edges after ``fabric_rst_n`` rises, or three when the synchroniser goes
+       metastable.
+   * - ``ahb_hrdata``
+     - unaffected
+     - 0 from the first fabric edge
+   * - ``irq``
+     - unaffected, because the reset makes no event
+     - low from the first fabric edge
+   * - registers
+     - unchanged, with ``STATUS.CORE_RESET`` and ``CONFIG_PENDING`` high.
+       ``MATRIX_CYCLES`` and ``MAX_TURNAROUND`` return to 0 after the release.
+     - reset values. Counters count events from the release on.
+
+An event that comes at least 31 core cycles before ``core_rst_n`` falls is
+counted exactly once, and a later one is counted once or not at all, never
+twice. A fabric reset never counts an event from before its assertion after its
+release, and an event during the reset may or may not be counted.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A read in the data phase of a write, to the same register or another
+     - One wait state, then the value after the write.
+   * - A write of 1 to an ``IRQ_STATUS`` bit in the fabric cycle in which its
+       event arrives
+     - The event wins and the bit stays set.
+   * - ``CLEAR_COUNTERS`` in the fabric cycle in which events arrive
+     - The counter takes the arriving events, so none is lost.
+   * - A counter read in the cycle in which events arrive
+     - The read returns the count before them, and the next read includes
+       them.
+   * - A ``CONFIG`` write while a frame is being received or processed
+     - The frame keeps the configuration in its tag. The new one applies from
+       the first frame whose first word is accepted after it reaches the core.
+   * - A ``CONFIG`` write while an earlier configuration is on its way
+     - The core takes the earlier word and then the new one, each whole. If
+       several writes come within one round trip, only the last may reach the
+       core.
+   * - A ``CONFIG`` write while the core is in reset
+     - Stored, and sent when the core leaves reset.
+   * - Two engines finish a matrix in the same core cycle
+     - ``MATRIX_CYCLES`` takes the count of the higher-numbered engine.
+   * - Events of one kind in consecutive core cycles
+     - Each is counted. The count held between two report words never wraps.

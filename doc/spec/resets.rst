@@ -1,0 +1,118 @@
+Resets
+======
+
+JADE has one reset for each clock, ``core_rst_n`` and ``fabric_rst_n``, both
+active low. Each is asserted asynchronously and released through
+``jade_reset_sync``, two flip-flops in its own clock domain. The logic behind
+it therefore leaves reset on the second edge of its clock after the pin rises,
+or on the third when the first flip-flop goes metastable. These two
+synchronisers hold the only asynchronous resets in the block. Every other
+flip-flop has a synchronous reset or none. A clock gate opens while its domain
+is in reset, so a flip-flop behind a gate resets one edge after the gate's latch
+has opened. ``test_mode`` bypasses both synchronisers.
+
+The domains meet only in the register block, through two request and
+acknowledge handshakes. One carries the configuration from the fabric to the
+core, and the other carries a report word (event counts since the last word and
+the two engine figures) from the core to the fabric. Both run all the time. As
+soon as one round trip ends, the source loads a fresh word and raises its
+request again. A reset clears the request and the received copy on its own
+side, but never the held word, so a destination copies either the old word or
+the new one. The destination's acknowledge keeps following the request through
+a destination reset. A word that arrives during the reset is acknowledged and
+dropped, and a word copied before the reset is not copied again after it. For
+these reasons the synchroniser flip-flops, the acknowledge, the held words and
+the AHB-Lite data-phase flag have no reset.
+
+Core reset alone
+----------------
+
+The core units clear their state at the first core edge and take no stream
+input until ``cfg_valid`` is high again. In the register block:
+
+* The report request falls. The fabric may still copy the word already held,
+  and the reset is long enough that the word does not change while it can.
+* Event counts not yet sent are cleared. An event that happened at least 31
+  core cycles before the reset was asserted has been counted exactly once. A
+  later one is counted once or not at all, never twice, and no event appears
+  that did not happen.
+* The engine figures restart from 0, and ``MATRIX_CYCLES`` and
+  ``MAX_TURNAROUND`` follow within a round trip after the release.
+* ``cfg_valid`` falls at the first core edge. Configuration words that arrive
+  in reset are dropped, and ``cfg_valid`` rises again with the first word sent
+  after the fabric has seen the release.
+* The fabric side keeps every register and keeps serving the register port.
+  ``STATUS.CORE_RESET`` is high while the fabric sees the core in reset, and
+  ``STATUS.CONFIG_PENDING`` stays high until the configuration has reached the
+  core again.
+
+Fabric reset alone
+------------------
+
+* ``ahb_hreadyout`` and ``ahb_hresp`` fall at once, because they are gated
+  after their flip-flops by the synchronised reset. ``irq`` and every register
+  clear on the first fabric edge, and ``CONFIG`` returns to its defaults.
+* A data phase that is open across the reset is not performed. It ends with the
+  two-cycle ERROR response once the domain leaves reset.
+* The configuration request falls. The core keeps the word it holds and keeps
+  ``cfg_valid`` high, so it finishes its frames with the old configuration.
+  After the release the defaults go out as the next word, and the stream input
+  applies them from the next frame.
+* The fabric keeps acknowledging report words and drops them. The counters
+  start again from 0 at the release. Events that happened before the reset was
+  asserted are never counted after it, and events during the reset may or may
+  not be.
+
+Both resets
+-----------
+
+When both resets are asserted, as at power-up, each domain does what it does
+alone, and the order in which they are asserted or released is free. Both
+clocks must run throughout. Once both domains are out of reset, the default
+configuration reaches the core and ``cfg_valid`` rises within one round trip.
+
+Minimum lengths
+---------------
+
+The minimum lengths are given in the JADE interface page. We derive them
+here with the core period Tc = 0.952 ns and the fabric period Tf = 2.5 ns, and
+we count three edges of the receiving clock for every synchroniser. A reset pin
+held for L cycles keeps its domain in reset through the second edge after the
+pin rises, which comes at least (L + 1) cycles after the assertion, and the
+domain first acts on the third edge, at least (L + 2) cycles after it.
+
+For ``core_rst_n`` three cases set the length.
+
+1. The report request falls at the first core edge, within Tc of the
+   assertion, and the fabric can still copy the held word up to 3 Tf later.
+   The core can load a new word at the earliest on the third core edge after
+   the pin rises, so (L + 2) Tc must reach Tc + 3 Tf, which gives L of 6.9.
+2. From a random start state the fabric's acknowledge and the core's
+   acknowledge synchroniser must have settled before the core's first launch.
+   That takes Tc + 3 Tf + 3 Tc, which gives L of 9.9.
+3. The fabric must see the reset to send the configuration again. The
+   synchronised core reset is low for (L + 1) Tc, which must cover 2 Tf, so L
+   must be 4.3.
+
+The clock-gate latches need two cycles. The core reset is therefore at least
+10 core cycles (9.5 ns).
+
+For ``fabric_rst_n`` the report handshake sets the length. In the worst case a
+word W1 is launched just as the reset is asserted and an event has just gone
+into the next count. The fabric acknowledges W1 (3 Tf), the core sees that and
+drops its request (3 Tc), the fabric drops its acknowledge (3 Tf), the core sees
+that (3 Tc) and launches W2 on its next edge (Tc), and the fabric must drop W2
+(3 Tf) while it is still in reset. That is 9 Tf + 7 Tc = 29.2 ns, which
+(L + 1) Tf must cover, so L is 10.7. The configuration's own held word only
+needs (L + 2) Tf to reach Tf + 3 Tc. The fabric reset is therefore at least 11
+fabric cycles (27.5 ns).
+
+The same chain bounds the loss at a core reset. An event is counted once the
+fabric has copied the word that carries it, at most 9 Tf + 7 Tc after the
+event, which is 31 core cycles.
+
+The register block's unit bench (``tests/regs``) applies each reset alone and
+both together at exactly these lengths, at a random phase in each of the twelve
+fabric cycles after a transfer starts. With the fabric reset cut to 5 cycles
+or the core reset cut to 2, it fails on most seeds. That bench cannot show metastability, so
+the third synchroniser edge in each figure is covered by this derivation only.
