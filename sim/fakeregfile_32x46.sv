@@ -1,0 +1,34 @@
+// Behavioural model of the kit's 32x46 register file, one read and one write port
+module fakeregfile_32x46 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in
+);
+
+  logic [45:0] memory [32];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the word being written in the same cycle returns unknown data,
+  // because the macro gives no ordering between its two ports.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
