@@ -1,0 +1,8 @@
+../../sim/ICGx1_ASAP7_75t_R.sv
+../../rtl/jade_clock_gate.sv
+../../rtl/jade_engine_regfile.sv
+../../rtl/jade_engine_angle.sv
+../../rtl/jade_engine_lane.sv
+../../rtl/jade_engine_sequencer.sv
+../../rtl/jade_engine.sv
+jade_engine_tb.sv
