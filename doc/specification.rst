@@ -86,14 +86,18 @@ One estimate may take at most 5,600 core cycles in sustained operation
      - 270 snapshots of 10 cycles, window fill, one engine load
      - 2,700 + 300
    * - One engine
-     - load, 6 sweeps of 66 pivots at 26 cycles, result copy
-     - 10,416 of 11,000
+     - load, 6 sweeps of 66 pivots at 22 cycles, result copy
+     - 8,811 + 30 of 11,000
    * - Output unit
      - selection, two least-squares solves, pairing, angles, frame
      - 5,000 at most
 
-With two engines the sustained interval is half the engine's matrix time, about
-5,210 cycles, which leaves 7% of margin against 5,600.
+The pivot loop itself needs 21 cycles (1 read, 9 in the lane, 3 of
+turnaround, 9 in the angle unit), and the lane's 22 issue slots set the pivot
+period at 22 cycles, inside the 26-cycle budget of the plan. With two engines the
+sustained interval is then set by the covariance unit, at about 2,800 cycles a
+frame, well inside 5,600. The engine's matrix time (8,841 cycles with the copy)
+leaves 20% of margin against 11,000.
 
 Number formats
 --------------
@@ -317,3 +321,13 @@ functional enables. There are 16 scan chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``: chains 0 to 14 on ``core_clk`` and chain 15 on
 ``fabric_clk``. Scan flip-flops are placed after synthesis. ASAP7's scan
 flip-flop has only an inverted output, so each chain inverts.
+
+.. include:: spec/input.rst
+
+.. include:: spec/covariance.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/output.rst
+
+.. include:: spec/resets.rst

@@ -1,5 +1,5 @@
 Resets
-======
+------
 
 JADE has one reset for each clock, ``core_rst_n`` and ``fabric_rst_n``, both
 active low. Each is asserted asynchronously and released through
@@ -25,7 +25,7 @@ these reasons the synchroniser flip-flops, the acknowledge, the held words and
 the AHB-Lite data-phase flag have no reset.
 
 Core reset alone
-----------------
+~~~~~~~~~~~~~~~~
 
 The core units clear their state at the first core edge and take no stream
 input until ``cfg_valid`` is high again. In the register block:
@@ -47,7 +47,7 @@ input until ``cfg_valid`` is high again. In the register block:
   core again.
 
 Fabric reset alone
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * ``ahb_hreadyout`` and ``ahb_hresp`` fall at once, because they are gated
   after their flip-flops by the synchronised reset. ``irq`` and every register
@@ -64,7 +64,7 @@ Fabric reset alone
   not be.
 
 Both resets
------------
+~~~~~~~~~~~
 
 When both resets are asserted, as at power-up, each domain does what it does
 alone, and the order in which they are asserted or released is free. Both
@@ -72,7 +72,7 @@ clocks must run throughout. Once both domains are out of reset, the default
 configuration reaches the core and ``cfg_valid`` rises within one round trip.
 
 Minimum lengths
----------------
+~~~~~~~~~~~~~~~
 
 The minimum lengths are given in the JADE interface page. We derive them
 here with the core period Tc = 0.952 ns and the fabric period Tf = 2.5 ns, and

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The block plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second set of cases came from a later reading
+of the same two documents. Each row below is a fault shown by a worked case,
+the fix that went into the specification, and the test or run that covers it.
+A row whose cover is marked "open" names a test that does not pass yet, or
+does not exist yet, and is listed in ``signoff/pending`` or in the testbench's
+list of known misses.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Vectoring on (a_qq - a_pp, 2 a_pq) converges to 2 theta. With
+       a_pp = 10,000, a_qq = 30,000 and a_pq = 10,000 the lane turns
+       (16,000, 0) by 45 degrees instead of 22.5.
+     - serious
+     - Every angle-unit step is a double rotation, so its directions are
+       those of theta and the lane applies each once.
+     - Engine model self-test (45-degree case, random 2x2 blocks, falling
+       off-diagonal norm); engine unit bench against the model.
+   * - R2
+     - The 26-cycle pivot period left out both CORDIC latencies; at 28 cycles
+       a matrix takes 11,208 cycles.
+     - serious
+     - The loop is budgeted as 1 read, at most 4 turnaround, at most 21 for
+       lane and angle unit; the engine section gives each stage's depth.
+     - ``FIGURE matrix_cycles`` and ``FIGURE pivot_turnaround_cycles`` in the
+       testbench's workload run, against the goals; placed timing of the
+       CORDIC stages at SS.
+   * - R3
+     - Two equal-power paths pi/3 apart have signal eigenvalues 20P and 4P,
+       so power from an eigenvalue reports 7 dB between equal paths.
+     - serious
+     - Power comes from the pairing (see S1 for the corrected formula).
+     - Output model self-test with two equal-power paths; testbench scene.
+   * - R4
+     - At the step from (9,11) to (10,11) the first-issued pair does not hold
+       a_{10,11}, so a schedule proof that took row changes as independent
+       would read a stale word.
+     - minor
+     - The lane issues first the pair that holds the next pivot's a_pq
+       (k = q + 1 in a row, k = 10 at that step).
+     - RTL assertion that no read meets a pending write; engine unit bench
+       with a large a_{10,11}.
+   * - R5
+     - An engine load at the snapshot boundary reads entries 72 to 77 before
+       their last writes retire, so the exponent misses snapshot 270.
+     - serious
+     - A slot is finished only when its last write has retired; an RTL
+       assertion checks that no bank read meets a pending write.
+     - Covariance unit bench and testbench scene with a full-scale last
+       snapshot (g0 = 44, a0 = 5) and both engines idle.
+   * - R6
+     - Registered inputs made the AHB-Lite ERROR response and wait states
+       impossible, and a registered ``m_axis_tready`` repeats or drops a word.
+     - serious
+     - ``m_axis_tready`` drives the output stage's enable directly, the
+       address phase decodes into the response flops, and the input stream
+       has a two-entry skid buffer.
+     - Testbench AHB-Lite protocol checker with error and idle cases; random
+       ``m_axis_tready`` with a scoreboard for lost or repeated words.
+   * - R7
+     - A toggle-coded event fires falsely when one side alone is reset after
+       an odd number of results.
+     - serious
+     - Events, counters and status cross by request and acknowledge.
+     - Register block unit bench and testbench reset runs after an odd and an
+       even number of results.
+   * - R8
+     - Synchronous resets never reach flops behind a closed clock gate.
+     - serious
+     - ``jade_clock_gate`` opens while its domain is in reset.
+     - Four-state reset simulation of the netlist (open: not written yet).
+   * - R9
+     - A fabric reset inside an open configuration handshake could tear the
+       word (0 or 6 paths).
+     - serious
+     - Held data loads only while the handshake is idle, and a reset clears
+       the request, never the held data.
+     - Register block unit bench and testbench run with a fabric reset in
+       each fabric cycle of a transfer.
+   * - R10
+     - Any nonzero matrix gave at least one path, so one LSB of input
+       reported a path.
+     - serious
+     - An absolute floor on the largest eigenvalue scaled back by the
+       exponent, below which no path is reported.
+     - Output model self-test and testbench scenes (all zero, one LSB, noise
+       only).
+   * - R11
+     - ``s_axis_tready`` and ``m_axis_tvalid`` stay high until the next edge
+       after reset is asserted, so one word moves in reset.
+     - minor
+     - Both are gated after their flops by the synchronised reset.
+     - Testbench reset runs with resets at several phases during traffic.
+   * - R12
+     - A density cap over the register files pushed the rest of the core to
+       73% before scan and repair.
+     - serious
+     - No density cap; per-word clock gates, row-local read levels and row
+       subtrees relieve the register file instead.
+     - Placement at the frozen outline with global-route overflow reported;
+       the floorplan check in CI.
+   * - R13
+     - Eight banks stacked in one column need 134.4 um against a core about
+       113 um tall.
+     - minor
+     - Two columns of four, the west one mirrored, pins facing the
+       covariance datapath.
+     - Floorplan check in CI (overlap, orientation, pin side); sign-off's
+       placement and macro checks.
+   * - R14
+     - Own skew and insertion figures were said to repeat a sign-off check.
+     - none
+     - Kept: sign-off counts registers only, and our figure includes the ten
+       macros' clock pins and judges nothing that sign-off judges.
+     - Clock report script (open: not written yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two uncorrelated unit-power paths with real unit steering vectors of
+       inner product 0.6 give signal eigenvalues 1.6 and 0.4 and
+       T = [0.894 0.894; 0.447 -0.447]. The diagonal of T Lambda T^T returns
+       1.6 and 0.4, the eigenvalues again, where both powers are 1.
+     - serious
+     - Power is the diagonal of T^-1 (Lambda_s - sigma^2 I) T^-T with unit
+       columns in T.
+     - Output model self-test with this example and with known powers on
+       non-orthogonal steering vectors.
+   * - S2
+     - An AHB-Lite read whose address phase meets the data phase of a write
+       to the same register returned the old value.
+     - serious
+     - Settled in the register block; see the interface description.
+     - Register block unit bench and the testbench's pipelined
+       read-after-write case.
+   * - S3
+     - No rule said which frame a configuration change applies to, and after
+       a core reset a frame could start before the configuration arrived.
+     - serious
+     - The configuration is sampled with each frame's first accepted word and
+       travels with the frame; after a core reset the stream input stays not
+       ready until the configuration has arrived.
+     - Testbench reset runs and the configuration-handshake run.
+   * - S4
+     - A write in its data phase when ``fabric_rst_n`` falls was acknowledged
+       and lost.
+     - serious
+     - ``ahb_hreadyout`` is gated low by the synchronised fabric reset, and a
+       data phase that spans the reset ends with the ERROR response.
+     - Register block unit bench and the testbench's fabric reset run.
+   * - S5
+     - ``test_mode`` forced every clock gate open through capture, so a gate
+       whose functional enable is stuck at 0 could not be detected.
+     - serious
+     - The clock gates' test enable is ``scan_en``, so gates are forced open
+       in shift only; ``test_mode`` keeps only the reset bypass.
+     - Scan shift simulation through every chain (open: not written yet).

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Runs every test of the project; a test listed in tests/known_misses may fail
+# and is reported as a known miss, while any other failure fails the run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/tests
+misses=tests/known_misses
+
+declare -a names commands
+add() {
+  names+=("$1")
+  commands+=("$2")
+}
+
+# model self-tests
+add model_engine "python3 model/engine.py --selftest"
+add model_cov "python3 model/cov.py --selftest"
+add model_out "python3 model/out.py --selftest"
+add model_cases "python3 model/make_cases.py --check"
+
+# unit benches
+add unit_engine "bash tests/engine/run.sh"
+add unit_cov "bash tests/cov/run.sh"
+add unit_out "bash tests/out/run.sh"
+add unit_regs "bash tests/regs/run.sh"
+
+# block testbench, every run
+add bench "bash tests/bench/run.sh"
+
+passed=0
+failed=0
+known=0
+unexpected_pass=0
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  log=build/tests/$name.log
+  listed=$(awk -v n="$name" '$1 == n' "$misses" 2>/dev/null)
+  start=$SECONDS
+  if bash -c "${commands[$index]}" >"$log" 2>&1; then
+    if [[ -n $listed ]]; then
+      echo "PASS (listed as a miss: remove it from $misses) $name"
+      unexpected_pass=$((unexpected_pass + 1))
+    else
+      echo "PASS $name ($((SECONDS - start)) s)"
+      passed=$((passed + 1))
+    fi
+  else
+    if [[ -n $listed ]]; then
+      echo "KNOWN MISS $name ($((SECONDS - start)) s): ${listed#"$name"}"
+      known=$((known + 1))
+    else
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 15 "$log" | sed 's/^/    /'
+      failed=$((failed + 1))
+    fi
+  fi
+done
+
+echo "known misses: $known, listed in $misses"
+failed=$((failed + unexpected_pass))
+echo "tests: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
