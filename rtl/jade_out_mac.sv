@@ -1,0 +1,232 @@
+// Output unit multiply-accumulate pipeline: operands, partial products, term, accumulate, round
+module jade_out_mac (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               issue_valid,
+  input  logic               issue_sum,
+  input  logic               issue_first,
+  input  logic               issue_write,
+  input  logic               issue_neg,
+  input  logic               issue_negb,
+  input  logic [1:0]         issue_shift,
+  input  logic [7:0]         issue_dest,
+  input  logic signed [23:0] issue_a,
+  input  logic signed [23:0] issue_b,
+
+  output logic [3:0]         pending,
+  output logic [3:0][7:0]    pending_dest,
+  output logic               busy,
+
+  output logic               wr_en,
+  output logic [7:0]         wr_addr,
+  output logic [23:0]        wr_data,
+  output logic               wr_sat
+);
+
+  typedef struct packed {
+    logic       sum;
+    logic       first;
+    logic       write;
+    logic       neg;
+    logic [1:0] shift;
+    logic [7:0] dest;
+  } control_t;
+
+  logic       s1_valid;
+  control_t   s1_control;
+  logic       s1_negb;
+  logic signed [23:0] s1_a;
+  logic signed [23:0] s1_b;
+
+  logic       s2_valid;
+  control_t   s2_control;
+  logic signed [23:0] s2_high;
+  logic signed [24:0] s2_cross_a;
+  logic signed [24:0] s2_cross_b;
+  logic [23:0]        s2_low;
+  logic signed [24:0] s2_sum;
+
+  logic       s3_valid;
+  logic       s3_first;
+  logic       s3_write;
+  logic       s3_neg;
+  logic [1:0] s3_shift;
+  logic [7:0] s3_dest;
+  logic signed [48:0] s3_term;
+
+  logic       s4_valid;
+  logic       s4_write;
+  logic [1:0] s4_shift;
+  logic [7:0] s4_dest;
+  logic signed [51:0] s4_value;
+  logic signed [51:0] accumulator;
+
+  // operands
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_control <= '{sum: issue_sum, first: issue_first, write: issue_write, neg: issue_neg,
+                    shift: issue_shift, dest: issue_dest};
+    s1_negb <= issue_negb;
+    s1_a <= issue_a;
+    s1_b <= issue_b;
+  end
+
+  // partial products on 12-bit halves
+  logic signed [11:0] a_high;
+  logic signed [11:0] b_high;
+  logic signed [12:0] a_low;
+  logic signed [12:0] b_low;
+
+  assign a_high = s1_a[23:12];
+  assign b_high = s1_b[23:12];
+  assign a_low = {1'b0, s1_a[11:0]};
+  assign b_low = {1'b0, s1_b[11:0]};
+
+  logic signed [24:0] wide_a;
+  logic signed [24:0] wide_b;
+
+  assign wide_a = {s1_a[23], s1_a};
+  assign wide_b = {s1_b[23], s1_b};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_control <= s1_control;
+    s2_high <= a_high * b_high;
+    s2_cross_a <= a_high * b_low;
+    s2_cross_b <= a_low * b_high;
+    s2_low <= a_low[11:0] * b_low[11:0];
+    s2_sum <= s1_negb ? (wide_a - wide_b) : (wide_a + wide_b);
+  end
+
+  // full term
+  logic signed [48:0] high_term;
+  logic signed [48:0] cross_a_term;
+  logic signed [48:0] cross_b_term;
+  logic signed [48:0] low_term;
+  logic signed [48:0] sum_term;
+  logic signed [48:0] product;
+
+  assign high_term = {{25{s2_high[23]}}, s2_high};
+  assign cross_a_term = {{24{s2_cross_a[24]}}, s2_cross_a};
+  assign cross_b_term = {{24{s2_cross_b[24]}}, s2_cross_b};
+  assign low_term = {25'd0, s2_low};
+  assign sum_term = {{24{s2_sum[24]}}, s2_sum};
+  assign product = (high_term <<< 24) + ((cross_a_term + cross_b_term) <<< 12) + low_term;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_first <= s2_control.first;
+    s3_write <= s2_control.write;
+    s3_neg <= s2_control.neg;
+    s3_shift <= s2_control.shift;
+    s3_dest <= s2_control.dest;
+    s3_term <= s2_control.sum ? (sum_term <<< 16) : product;
+  end
+
+  // accumulate
+  logic signed [51:0] signed_term;
+  logic signed [51:0] next_value;
+
+  logic signed [51:0] wide_term;
+
+  assign wide_term = {{3{s3_term[48]}}, s3_term};
+  assign signed_term = s3_neg ? -wide_term : wide_term;
+  assign next_value = (s3_first ? 52'sd0 : accumulator) + signed_term;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      accumulator <= next_value;
+    end
+    s4_write <= s3_write;
+    s4_shift <= s3_shift;
+    s4_dest <= s3_dest;
+    s4_value <= next_value;
+  end
+
+  // round half to even and saturate
+  logic signed [51:0] quotient;
+  logic [19:0]        rest;
+  logic [19:0]        half;
+  logic               round_up;
+  logic signed [51:0] rounded;
+
+  always_comb begin
+    case (s4_shift)
+      2'd1: begin
+        quotient = s4_value >>> 17;
+        rest = {3'd0, s4_value[16:0]};
+        half = 20'h10000;
+      end
+      2'd2: begin
+        quotient = s4_value >>> 15;
+        rest = {5'd0, s4_value[14:0]};
+        half = 20'h04000;
+      end
+      2'd3: begin
+        quotient = s4_value >>> 20;
+        rest = s4_value[19:0];
+        half = 20'h80000;
+      end
+      default: begin
+        quotient = s4_value >>> 16;
+        rest = {4'd0, s4_value[15:0]};
+        half = 20'h08000;
+      end
+    endcase
+    round_up = (rest > half) | ((rest == half) & quotient[0]);
+    rounded = quotient + 52'(round_up);
+  end
+
+  always_comb begin
+    wr_sat = 1'b0;
+    if (rounded > 52'sd8388607) begin
+      wr_data = 24'h7fffff;
+      wr_sat = 1'b1;
+    end else if (rounded < -52'sd8388608) begin
+      wr_data = 24'h800000;
+      wr_sat = 1'b1;
+    end else begin
+      wr_data = rounded[23:0];
+    end
+  end
+
+  assign wr_en = s4_valid & s4_write;
+  assign wr_addr = s4_dest;
+
+  // writes still in flight, for the issue hazard check
+  assign pending = {s4_valid & s4_write, s3_valid & s3_write,
+                    s2_valid & s2_control.write, s1_valid & s1_control.write};
+  assign pending_dest = {s4_dest, s3_dest, s2_control.dest, s1_control.dest};
+  assign busy = s1_valid | s2_valid | s3_valid | s4_valid;
+
+endmodule
