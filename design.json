@@ -58,15 +58,28 @@
   ],
   "bench": {
     "top": "jade_tb",
-    "files": [],
+    "files": [
+      "tb/jade_tb_pkg.sv",
+      "tb/jade_tb_axis_checker.sv",
+      "tb/jade_tb_ahb_checker.sv",
+      "tb/jade_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stream",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=handshake_fabric",
+      "+test=handshake_core"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/jade.py",
