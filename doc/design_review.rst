@@ -36,15 +36,16 @@ First review
      - serious
      - The loop is budgeted as 1 read, at most 4 turnaround, at most 21 for
        lane and angle unit; the engine section gives each stage's depth.
-     - ``FIGURE matrix_cycles`` and ``FIGURE pivot_turnaround_cycles`` in the
-       testbench's workload run, against the goals; placed timing of the
-       CORDIC stages at SS.
+     - ``FIGURE matrix_cycles`` (8,811) and ``FIGURE pivot_turnaround_cycles``
+       (3) in the testbench run ``test=workload``, against the goals; placed
+       timing of the CORDIC stages at SS.
    * - R3
      - Two equal-power paths pi/3 apart have signal eigenvalues 20P and 4P,
        so power from an eigenvalue reports 7 dB between equal paths.
      - serious
      - Power comes from the pairing (see S1 for the corrected formula).
-     - Output model self-test with two equal-power paths; testbench scene.
+     - Output model self-test with two equal-power paths; the two-path scene
+       in ``test=workload``.
    * - R4
      - At the step from (9,11) to (10,11) the first-issued pair does not hold
        a_{10,11}, so a schedule proof that took row changes as independent
@@ -60,8 +61,8 @@ First review
      - serious
      - A slot is finished only when its last write has retired; an RTL
        assertion checks that no bank read meets a pending write.
-     - Covariance unit bench and testbench scene with a full-scale last
-       snapshot (g0 = 44, a0 = 5) and both engines idle.
+     - Covariance unit bench, and the first frame of ``test=workload``
+       (full-scale last snapshot at g0 = 44, a0 = 5, both engines idle).
    * - R6
      - Registered inputs made the AHB-Lite ERROR response and wait states
        impossible, and a registered ``m_axis_tready`` repeats or drops a word.
@@ -69,15 +70,16 @@ First review
      - ``m_axis_tready`` drives the output stage's enable directly, the
        address phase decodes into the response flops, and the input stream
        has a two-entry skid buffer.
-     - Testbench AHB-Lite protocol checker with error and idle cases; random
-       ``m_axis_tready`` with a scoreboard for lost or repeated words.
+     - ``test=ahb`` with the AHB-Lite protocol checker (error, idle, wait
+       cases); ``test=stream`` with random ``m_axis_tready`` and a
+       scoreboard for lost or repeated words.
    * - R7
      - A toggle-coded event fires falsely when one side alone is reset after
        an odd number of results.
      - serious
      - Events, counters and status cross by request and acknowledge.
-     - Register block unit bench and testbench reset runs after an odd and an
-       even number of results.
+     - Register block unit bench; ``test=reset_core`` and
+       ``test=reset_fabric`` after an odd and an even number of results.
    * - R8
      - Synchronous resets never reach flops behind a closed clock gate.
      - serious
@@ -89,22 +91,24 @@ First review
      - serious
      - Held data loads only while the handshake is idle, and a reset clears
        the request, never the held data.
-     - Register block unit bench and testbench run with a fabric reset in
-       each fabric cycle of a transfer.
+     - Register block unit bench (every fabric cycle of a transfer);
+       ``test=handshake_fabric`` and ``test=handshake_core`` (sampled
+       offsets).
    * - R10
      - Any nonzero matrix gave at least one path, so one LSB of input
        reported a path.
      - serious
      - An absolute floor on the largest eigenvalue scaled back by the
        exponent, below which no path is reported.
-     - Output model self-test and testbench scenes (all zero, one LSB, noise
-       only).
+     - Output model self-test; the all-zero, one-LSB and noise-only scenes
+       in ``test=workload``.
    * - R11
      - ``s_axis_tready`` and ``m_axis_tvalid`` stay high until the next edge
        after reset is asserted, so one word moves in reset.
      - minor
      - Both are gated after their flops by the synchronised reset.
-     - Testbench reset runs with resets at several phases during traffic.
+     - ``test=reset_core``, ``test=reset_fabric`` and ``test=reset_both``
+       during traffic.
    * - R12
      - A density cap over the register files pushed the rest of the core to
        73% before scan and repair.
@@ -155,8 +159,8 @@ Second review
        to the same register returned the old value.
      - serious
      - Settled in the register block; see the interface description.
-     - Register block unit bench and the testbench's pipelined
-       read-after-write case.
+     - Register block unit bench; the pipelined read-after-write case of
+       ``test=ahb`` (one wait state, new value).
    * - S3
      - No rule said which frame a configuration change applies to, and after
        a core reset a frame could start before the configuration arrived.
@@ -164,14 +168,14 @@ Second review
      - The configuration is sampled with each frame's first accepted word and
        travels with the frame; after a core reset the stream input stays not
        ready until the configuration has arrived.
-     - Testbench reset runs and the configuration-handshake run.
+     - ``test=reset_core`` and ``test=handshake_core``.
    * - S4
      - A write in its data phase when ``fabric_rst_n`` falls was acknowledged
        and lost.
      - serious
      - ``ahb_hreadyout`` is gated low by the synchronised fabric reset, and a
        data phase that spans the reset ends with the ERROR response.
-     - Register block unit bench and the testbench's fabric reset run.
+     - Register block unit bench; ``test=reset_fabric``.
    * - S5
      - ``test_mode`` forced every clock gate open through capture, so a gate
        whose functional enable is stuck at 0 could not be detected.

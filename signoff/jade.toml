@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/jade.v"
-def = "build/flow/final/jade.def"
-gds = "build/flow/final/jade.gds"
+def = "build/flow/jade_final.def"
+gds = "build/flow/jade.gds"
 
 # modes
 [[mode]]

@@ -1,4 +1,4 @@
-../../sim/ICGx1_ASAP7_75t_R.sv
+../../sim/ICGx1_ASAP7_75t_L.sv
 ../../sim/fakeram_256x64.sv
 ../../sim/fakeregfile_32x46.sv
 ../../rtl/jade_clock_gate.sv

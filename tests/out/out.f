@@ -1,4 +1,4 @@
-../../sim/ICGx1_ASAP7_75t_R.sv
+../../sim/ICGx1_ASAP7_75t_L.sv
 ../../rtl/jade_clock_gate.sv
 ../../rtl/jade_out_rom.sv
 ../../rtl/jade_out_regfile.sv

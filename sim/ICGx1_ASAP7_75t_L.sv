@@ -1,6 +1,6 @@
 // Simulation model of the library's integrated clock gate, for our own
 // simulator runs; sign-off builds its own from the Liberty view.
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,

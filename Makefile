@@ -1,0 +1,113 @@
+# JADE block build
+
+BUILD := build
+NUM_ENGINES ?= 2
+FUNC_SDC := constraints/jade_func.sdc
+SYNTH_DIR := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+
+# The RTL file list is design.json's "files", or every rtl/*.sv until it exists.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+include tools/flow.mk
+include tools/checks.mk
+
+.PHONY: all synth floorplan place cts route final check-floorplan clean FORCE
+all: place
+
+# Each stage keeps a hash of its inputs, and the stamp file changes only when
+# the hash does, so a stage reruns on new content and not on new dates.
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE | $(4)
+	@mkdir -p $(STAMPS)
+	@{ echo "$(3)"; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) flow/config.mk tools/flow.mk flow/layer_rc.tcl \
+  flow/outline.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS := tools/route_repair.tcl
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(NUM_ENGINES) $(RTL_FILES)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),,$(SYNTH_DIR)/jade.v))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS),))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),))
+
+# synthesis
+synth: $(SYNTH_DIR)/jade.v
+
+$(SYNTH_DIR)/jade.v: $(STAMPS)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|worst slack" $(SYNTH_DIR)/synth.log
+
+# floorplan, macros, taps and power grid
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(call flow_stage,floorplan,1_synth.* 2_* 3_* 4_* 5_* 6_*)
+	touch $@
+
+# placement, with the scan chains stitched after the first global placement
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	$(call flow_stage,place,3_* 4_* 5_* 6_*)
+	JADE_DB=$(FLOW_RESULTS)/3_place.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_placed.def) \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl
+	JADE_STAGE=3_place $(call FLOW_SCRIPT,flow/report_timing.tcl) > $(BUILD)/flow/3_place_timing.rpt
+	JADE_DEF=$(abspath $(BUILD)/flow/jade_placed.def) JADE_IMAGE=$(abspath $(BUILD)/flow/jade_placed.png) \
+	  $(IMAGE_CMD) flow/layout_image.tcl
+	touch $@
+
+check-floorplan: $(STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/jade_placed.def flow/config.mk --netlist $(SYNTH_DIR)/jade.v
+
+# clock tree
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	$(call flow_stage,cts,4_* 5_* 6_*)
+	JADE_STAGE=4_cts $(call FLOW_SCRIPT,flow/report_timing.tcl) > $(BUILD)/flow/4_cts_timing.rpt
+	touch $@
+
+# global and detailed routing
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+	$(call flow_stage,route,5_* 6_*)
+	JADE_DB=$(FLOW_RESULTS)/5_route.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_routed.def) \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl
+	JADE_STAGE=5_route $(call FLOW_SCRIPT,flow/report_timing.tcl) > $(BUILD)/flow/5_route_timing.rpt
+	touch $@
+
+# fill, final report and GDS
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(call flow_stage,finish,6_*)
+	JADE_DB=$(FLOW_RESULTS)/6_final.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/flow/jade.gds
+	touch $@
+
+# tests: model self-tests, unit benches and every run of the block testbench
+test:
+	bash tests/run_all.sh
+
+# sign-off of a clean build to GDS, with our own gate-level and clock checks
+signoff: final check-floorplan check-scan check-xprop check-clocks
+	signoff run signoff/jade.toml
+
+signoff-early: place
+	signoff run signoff/jade.toml --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(STAMPS)
