@@ -322,6 +322,59 @@ functional enables. There are 16 scan chains on ``scan_in[15:0]`` and
 ``fabric_clk``. Scan flip-flops are placed after synthesis. ASAP7's scan
 flip-flop has only an inverted output, so each chain inverts.
 
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, sized so that the synthesized netlist's
+cell area, macros included, fills 66% of the core. The trial netlist with two
+engines has 107,081 cells and 18,232 um2 of Liberty area (18,386 um2 by the
+cells' and macros' LEF sizes, of which the two input buffers take 1,404.5 um2
+and the eight banks 817.2 um2). At 66% that asks for 27,858 um2 of core, so
+the core is 204.34 by 136.35 um on the row grid, with a margin of 1.08 um all
+round (die 206.50 by 138.51 um). Scan flip-flops, hold buffers, the clock tree
+and timing repair add 8 to 12 points after that (73.8% placed, 77.7% routed in
+the first full runs).
+
+Data enters on the west edge and leaves on the east edge, and the floorplan
+follows it::
+
+              north: ahb_*, irq
+   +--------+---+-----+---+------------------------------------------+
+   | inbuf0 |   |     |   |                                          |
+   |  (MY)  |b0 | cov |b4 |   engine 0, engine 1 and the output unit |
+ W +--------+b1 |data |b5 |   placed by the tool around their        | E
+ s_axis_*   |b2 |path |b6 |   register files                         | m_axis_*
+   +--------+b3 |     |b7 |                                          |
+   | inbuf1 |MY |     |R0 |                                          |
+   |  (MY)  |   |     |   |                                          |
+   +--------+---+-----+---+------------------------------------------+
+              south: clocks, resets, scan
+
+The two input buffers sit flush with the west core edge, mirrored so that
+their pins face east, with a 15 um channel between them for the stream input.
+The eight banks stand in two columns of four, 2 um apart, centred on the core
+height (4 x 16.8 + 3 x 2 = 73.2 um, well inside 136.35 um). The west column is
+mirrored and the east one is not, so both pin edges face the 25 um covariance
+datapath between them. Every macro has a 2 um hard blockage round it, because
+rows that narrow would get no well taps. The macros are found by their
+masters in ``flow/macros.tcl``, which fails if it finds other than two and
+eight.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a
+2.7 um pitch (M5 crosses the macros' M4 pins and joins them), M7 straps every
+10.8 um where M6 and M8 run the same way, and M8 and M9 straps at a 10.8 um
+pitch. The block's supply pins are its M9 straps.
+
+Clock tree
+----------
+
+Both clocks are built for the SS corner. The tree's skew is bounded at 30 ps,
+because sign-off holds the registers on port paths within 30 ps of the mean
+arrival on this kit. The macros' clock pins are taken off before the tree is
+built and hung afterwards on a buffer of their own, fed from the net above
+their nearest register leaf, which keeps the leaf slew at the registers under
+60 ps.
+
 .. include:: spec/input.rst
 
 .. include:: spec/covariance.rst
