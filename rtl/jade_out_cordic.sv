@@ -171,38 +171,49 @@ module jade_out_cordic (
   assign cos_rounded = x[25:6] + {19'd0, cos_up};
   assign sin_rounded = y[25:6] + {19'd0, sin_up};
 
+  // results are registered a cycle after the last step
   logic finish;
+  logic result_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish <= 1'b0;
+      result_valid <= 1'b0;
     end else begin
       finish <= busy & (cycle == 4'(CYCLES - 1));
+      result_valid <= finish;
     end
   end
 
-  assign done = finish;
+  assign done = result_valid;
 
   // atan2 adds a half turn where x was negative
   logic signed [23:0] half_turn;
 
   assign half_turn = !turn[0] ? 24'sd0 : turn[1] ? -24'sd65536 : 24'sd65536;
 
+  logic [23:0] angle_next;
+
   always_comb begin
     if (full_mode) begin
-      angle = (zero ? 24'sd0 : angle_rounded[23:0]) + half_turn;
+      angle_next = (zero ? 24'sd0 : angle_rounded[23:0]) + half_turn;
     end else if (zero) begin
-      angle = 24'd0;
+      angle_next = 24'd0;
     end else if (angle_rounded > 26'sd32767) begin
-      angle = 24'd32767;
+      angle_next = 24'd32767;
     end else if (angle_rounded < -26'sd32767) begin
-      angle = -24'sd32767;
+      angle_next = -24'sd32767;
     end else begin
-      angle = angle_rounded[23:0];
+      angle_next = angle_rounded[23:0];
     end
   end
 
-  assign cos_value = zero ? 24'd65536 : {{4{cos_rounded[19]}}, cos_rounded};
-  assign sin_value = zero ? 24'd0 : {{4{sin_rounded[19]}}, sin_rounded};
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      angle <= angle_next;
+      cos_value <= zero ? 24'd65536 : {{4{cos_rounded[19]}}, cos_rounded};
+      sin_value <= zero ? 24'd0 : {{4{sin_rounded[19]}}, sin_rounded};
+    end
+  end
 
 endmodule

@@ -50,7 +50,7 @@ module jade_out_divider (
 
   assign divide_trial = remainder - divisor;
   assign divide_take = remainder >= divisor;
-  assign root_trial = root_value + root_bit;
+  assign root_trial = root_value | root_bit;
   assign root_take = remainder[39:0] >= root_trial;
 
   logic last_step;
@@ -98,7 +98,7 @@ module jade_out_divider (
       if (root_mode) begin
         if (root_take) begin
           remainder <= {8'd0, remainder[39:0] - root_trial};
-          root_value <= (root_value >> 1) + root_bit;
+          root_value <= (root_value >> 1) | root_bit;
         end else begin
           root_value <= root_value >> 1;
         end

@@ -36,6 +36,7 @@ module jade_out_fetch #(
     IDLE,
     EIGEN,
     SELECT,
+    COUNT,
     VECTORS,
     SCALAR_WRITES,
     FINISH
@@ -181,29 +182,47 @@ module jade_out_fetch #(
   logic [2:0]  tag_max_paths;
   logic [7:0]  tag_threshold;
   logic [10:0] floor_mantissa;
-  logic [4:0]  floor_exponent;
   logic signed [5:0] exponent;
+  logic signed [6:0] shift;
+  logic [27:0]       scaled_floor;
 
-  assign tag_seq = eng_tag[engine][7:0];
-  assign tag_max_paths = eng_tag[engine][10:8];
-  assign tag_threshold = eng_tag[engine][18:11];
-  assign floor_mantissa = eng_tag[engine][29:19];
-  assign floor_exponent = eng_tag[engine][34:30];
-  assign exponent = eng_exp[engine];
+  // the engine holds its tag and exponent until it is released
+  logic signed [6:0] next_shift;
+
+  assign next_shift = $signed({eng_exp[engine][5], eng_exp[engine]}) - $signed({2'b00, eng_tag[engine][34:30]});
+
+  always_ff @(posedge clk) begin
+    if (phase == IDLE) begin
+      shift <= next_shift;
+      scaled_floor <= {17'd0, eng_tag[engine][29:19]} << 5'(-next_shift);
+      tag_seq <= eng_tag[engine][7:0];
+      tag_max_paths <= eng_tag[engine][10:8];
+      tag_threshold <= eng_tag[engine][18:11];
+      floor_mantissa <= eng_tag[engine][29:19];
+      exponent <= eng_exp[engine];
+    end
+  end
 
   logic [2:0] above;
+  logic [2:0] above_count;
+  logic       floor_failed;
   logic [2:0] paths;
   logic signed [26:0] threshold_product;
 
+  always_ff @(posedge clk) begin
+    if (phase == SELECT) begin
+      threshold_product <= $signed({1'b0, tag_threshold}) * $signed(value[0]);
+    end
+  end
+
   always_comb begin
-    threshold_product = $signed({1'b0, tag_threshold}) * $signed(value[0]);
     above = 3'd0;
     for (int i = 0; i < 4; i++) begin
       if ($signed({value[i][17], value[i], 8'd0}) > threshold_product) begin
         above = above + 3'd1;
       end
     end
-    paths = above;
+    paths = above_count;
     if (paths > tag_max_paths) begin
       paths = tag_max_paths;
     end
@@ -212,23 +231,28 @@ module jade_out_fetch #(
     end
   end
 
+  // the tests take three cycles: products and shifts in SELECT, compares in
+  // COUNT and the path count in the first cycle of VECTORS
   logic               below_floor;
-  logic signed [6:0]  shift;
   logic [27:0]        scaled_value;
-  logic [27:0]        scaled_floor;
+  logic [17:0]        largest;
+
+  always_ff @(posedge clk) begin
+    if (phase == SELECT) begin
+      scaled_value <= {11'd0, value[0][16:0]} << shift[3:0];
+      largest <= value[0];
+    end
+  end
 
   always_comb begin
-    shift = $signed({exponent[5], exponent}) - $signed({2'b00, floor_exponent});
-    scaled_value = {11'd0, value[0][16:0]} << shift[3:0];
-    scaled_floor = {17'd0, floor_mantissa} << 5'(-shift);
-    if (value[0][17] || value[0] == 18'd0) begin
-      below_floor = value[0][17] | (floor_mantissa != 11'd0);
+    if (largest[17] || largest == 18'd0) begin
+      below_floor = largest[17] | (floor_mantissa != 11'd0);
     end else if (!shift[6]) begin
       below_floor = (shift < 7'sd11) & (scaled_value < {17'd0, floor_mantissa});
     end else if (shift <= -7'sd18) begin
       below_floor = floor_mantissa != 11'd0;
     end else begin
-      below_floor = {11'd0, value[0][16:0]} < scaled_floor;
+      below_floor = {11'd0, largest[16:0]} < scaled_floor;
     end
   end
 
@@ -246,12 +270,16 @@ module jade_out_fetch #(
   logic signed [21:0] noise_sum;
 
   always_ff @(posedge clk) begin
-    if (phase == SELECT) begin
+    if (phase == COUNT) begin
+      above_count <= above;
+      floor_failed <= below_floor;
+    end
+    if (phase == VECTORS && count == 6'd0) begin
       job_seq <= tag_seq;
       job_exp <= exponent;
-      job_weak <= below_floor;
-      job_capped <= above > tag_max_paths;
-      job_paths <= below_floor ? 3'd0 : paths;
+      job_weak <= floor_failed;
+      job_capped <= above_count > tag_max_paths;
+      job_paths <= floor_failed ? 3'd0 : paths;
     end
   end
 
@@ -321,6 +349,9 @@ module jade_out_fetch #(
           end
         end
         SELECT: begin
+          phase <= COUNT;
+        end
+        COUNT: begin
           count <= 6'd0;
           phase <= VECTORS;
         end

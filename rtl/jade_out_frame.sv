@@ -91,7 +91,9 @@ module jade_out_frame (
     if (!rst_n) begin
       pending <= 1'b0;
       staged_valid <= 1'b0;
+      staged_last <= 1'b0;
       valid <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else begin
       if (copy_done) begin
         pending <= 1'b1;
@@ -103,8 +105,12 @@ module jade_out_frame (
       end else if (load) begin
         staged_valid <= 1'b0;
       end
+      if (fill) begin
+        staged_last <= index == frame_paths;
+      end
       if (load) begin
         valid <= staged_valid;
+        m_axis_tlast <= staged_last;
       end
     end
   end
@@ -117,11 +123,9 @@ module jade_out_frame (
     end
     if (fill) begin
       staged_data <= words[index];
-      staged_last <= index == frame_paths;
     end
     if (load) begin
       m_axis_tdata <= staged_data;
-      m_axis_tlast <= staged_last;
     end
   end
 

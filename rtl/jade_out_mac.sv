@@ -41,10 +41,12 @@ module jade_out_mac (
 
   logic       s2_valid;
   control_t   s2_control;
-  logic signed [23:0] s2_high;
-  logic signed [24:0] s2_cross_a;
-  logic signed [24:0] s2_cross_b;
-  logic [23:0]        s2_low;
+  logic signed [19:0] s2_top_high;
+  logic signed [20:0] s2_top_low;
+  logic signed [20:0] s2_middle_high;
+  logic [19:0]        s2_middle_low;
+  logic signed [20:0] s2_bottom_high;
+  logic [19:0]        s2_bottom_low;
   logic signed [24:0] s2_sum;
 
   logic       s3_valid;
@@ -79,15 +81,17 @@ module jade_out_mac (
     s1_b <= issue_b;
   end
 
-  // partial products on 12-bit halves
-  logic signed [11:0] a_high;
+  // partial products of 8-bit thirds of a and 12-bit halves of b
+  logic signed [7:0]  a_top;
+  logic signed [8:0]  a_middle;
+  logic signed [8:0]  a_bottom;
   logic signed [11:0] b_high;
-  logic signed [12:0] a_low;
   logic signed [12:0] b_low;
 
-  assign a_high = s1_a[23:12];
+  assign a_top = s1_a[23:16];
+  assign a_middle = {1'b0, s1_a[15:8]};
+  assign a_bottom = {1'b0, s1_a[7:0]};
   assign b_high = s1_b[23:12];
-  assign a_low = {1'b0, s1_a[11:0]};
   assign b_low = {1'b0, s1_b[11:0]};
 
   logic signed [24:0] wide_a;
@@ -106,27 +110,34 @@ module jade_out_mac (
 
   always_ff @(posedge clk) begin
     s2_control <= s1_control;
-    s2_high <= a_high * b_high;
-    s2_cross_a <= a_high * b_low;
-    s2_cross_b <= a_low * b_high;
-    s2_low <= a_low[11:0] * b_low[11:0];
+    s2_top_high <= a_top * b_high;
+    s2_top_low <= a_top * b_low;
+    s2_middle_high <= a_middle * b_high;
+    s2_middle_low <= a_middle[7:0] * b_low[11:0];
+    s2_bottom_high <= a_bottom * b_high;
+    s2_bottom_low <= a_bottom[7:0] * b_low[11:0];
     s2_sum <= s1_negb ? (wide_a - wide_b) : (wide_a + wide_b);
   end
 
   // full term
-  logic signed [48:0] high_term;
-  logic signed [48:0] cross_a_term;
-  logic signed [48:0] cross_b_term;
-  logic signed [48:0] low_term;
+  logic signed [48:0] top_high_term;
+  logic signed [48:0] top_low_term;
+  logic signed [48:0] middle_high_term;
+  logic signed [48:0] middle_low_term;
+  logic signed [48:0] bottom_high_term;
+  logic signed [48:0] bottom_low_term;
   logic signed [48:0] sum_term;
   logic signed [48:0] product;
 
-  assign high_term = {{25{s2_high[23]}}, s2_high};
-  assign cross_a_term = {{24{s2_cross_a[24]}}, s2_cross_a};
-  assign cross_b_term = {{24{s2_cross_b[24]}}, s2_cross_b};
-  assign low_term = {25'd0, s2_low};
+  assign top_high_term = {{29{s2_top_high[19]}}, s2_top_high};
+  assign top_low_term = {{28{s2_top_low[20]}}, s2_top_low};
+  assign middle_high_term = {{28{s2_middle_high[20]}}, s2_middle_high};
+  assign middle_low_term = {29'd0, s2_middle_low};
+  assign bottom_high_term = {{28{s2_bottom_high[20]}}, s2_bottom_high};
+  assign bottom_low_term = {29'd0, s2_bottom_low};
   assign sum_term = {{24{s2_sum[24]}}, s2_sum};
-  assign product = (high_term <<< 24) + ((cross_a_term + cross_b_term) <<< 12) + low_term;
+  assign product = (top_high_term <<< 28) + (middle_high_term <<< 20) + (top_low_term <<< 16)
+                   + (bottom_high_term <<< 12) + (middle_low_term <<< 8) + bottom_low_term;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -29,10 +29,10 @@ A matrix passes through four phases, one matrix at a time.
    * - Fetch
      - read the 12 eigenvalues, choose the paths, read 48 eigenvector words,
        release the engine, write the selection into the register file
-     - 82
+     - 83
    * - Solve
      - run the program
-     - 4,058
+     - 4,102
    * - Wait
      - hold until the frame buffer has sent the previous frame
      - 0 while the sink keeps up
@@ -41,8 +41,8 @@ A matrix passes through four phases, one matrix at a time.
      - 13
 
 Measured in the unit testbench with an engine always ready, one matrix takes
-4,155 cycles from one engine release to the next, against the 5,000 allowed.
-An engine is held for 68 cycles from the first read to its release, because
+4,200 cycles from one engine release to the next, against the 5,000 allowed.
+An engine is held for 69 cycles from the first read to its release, because
 only one read port is used and the register file takes one word a cycle.
 The frame buffer holds one frame, so the next matrix is fetched while that frame
 drains.
@@ -273,7 +273,7 @@ in full-range mode where ``x < 0``). In rotation the lanes start at
 angle is shifted left by 4 bits and each step turns towards a zero angle. Cosine
 and sine are rounded half to even by 6 bits. An angle of exactly 0 gives 1.0 and
 0, so a pivot between a used and an unused path leaves both exactly as they
-were. Its result is written 11 cycles after the start.
+were. Its result is registered and written 12 cycles after the start.
 
 Output stage
 ~~~~~~~~~~~~
@@ -284,7 +284,7 @@ and the valid flop load whenever ``m_axis_tready`` is high or the stage is
 empty. ``m_axis_tready`` therefore reaches only those 66 load enables and the
 staging flag. The staging register refills in the cycle after its word is
 taken, so words leave at most every second cycle, which is far more than one
-frame in 4,000 cycles needs. ``m_axis_tvalid`` is the valid flop gated by
+frame in 4,200 cycles needs. ``m_axis_tvalid`` is the valid flop gated by
 ``rst_n``. ``ev_result_out`` pulses in the cycle after the last word of a frame
 is taken.
 

@@ -31,22 +31,19 @@ def random_scene(rng, nrng):
     return out.engine_stand_in(entries, nrng)
 
 
-def floor_at(value, power):
-    """abs_floor with exponent power whose floor is the smallest one at or above value."""
-    mantissa = -(-value // 2**power)
-    return power << 11 | mantissa
-
-
 def floor_cases(rng, nrng):
-    """One scene with floors exactly at and just above its largest eigenvalue."""
-    exp, eigen, vector_words = random_scene(rng, nrng)
+    """One scene with floors just under and just over its largest eigenvalue."""
+    scene = random_scene(rng, nrng)
+    exp, eigen, _ = scene
     largest = max(eigen)
     listed = []
-    for power in (0, 6, 12, 20, 30):
-        if exp >= power and (largest << (exp - power)) < 0x800:
-            at = power << 11 | largest << (exp - power)
-            listed.append(((exp, eigen, vector_words), at))
-            listed.append(((exp, eigen, vector_words), at + 1))
+    for spare in (0, 3):
+        shift = max(0, largest.bit_length() - 11 + spare)
+        power = exp + shift
+        if 0 <= power < 32:
+            mantissa = largest >> shift
+            listed.append((scene, power << 11 | mantissa))
+            listed.append((scene, power << 11 | (mantissa + 1)))
     return listed
 
 
@@ -56,20 +53,19 @@ def cases(count, seed):
     zero = (0, [0] * out.SIZE, [0] * (out.SIZE * out.SIZE))
     weak_entries, _ = out.scene_matrix([(0.5, 0.5, 1.0)], 1e-3, scale_bits=4)
     flat = (3, [1000] * out.SIZE, [4096 if k == c else 0 for c in range(out.SIZE) for k in range(out.SIZE)])
-    listed = [zero, out.engine_stand_in(weak_entries, nrng), flat]
-    floors = [0, 100, 0]
+    listed = [zero, out.engine_stand_in(weak_entries, nrng), flat, flat, flat]
+    floors = [0, 100, 3 << 11 | 1000, 3 << 11 | 1001, 0]
     while len(listed) < count:
         if len(listed) % 8 == 5:
             for scene, floor in floor_cases(rng, nrng):
                 listed.append(scene)
                 floors.append(floor)
-        else:
-            listed.append(random_scene(rng, nrng))
-            floors.append(0)
+        listed.append(random_scene(rng, nrng))
+        floors.append(0)
     listed = listed[:count]
     tags = []
     for n in range(count):
-        max_paths = rng.choice([0, 1, 2, 3, 4, 4, 4, 7]) if n > 2 else 4
+        max_paths = rng.choice([0, 1, 2, 3, 4, 4, 4, 7]) if n > 4 else 4
         tags.append(out.pack_tag(n & 0xFF, max_paths, rng.choice([0, 13, 26, 51]), floors[n]))
     return listed, tags
 
