@@ -38,9 +38,11 @@ dict for {inst_name pins} $macro_pins {
     set feed [[$leaf_buffer findITerm A] getNet]
     set master [$leaf_buffer getMaster]
   }
-  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $inst_name _]"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # The buffer and its net get different names, because a netlist reader
+  # refuses a cell and a wire of one name.
+  set name [regsub -all {[^A-Za-z0-9]} $inst_name _]
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$name"]
+  set net [odb::dbNet_create $block "clknet_macro_$name"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
