@@ -84,7 +84,8 @@ First review
      - Synchronous resets never reach flops behind a closed clock gate.
      - serious
      - ``jade_clock_gate`` opens while its domain is in reset.
-     - Four-state reset simulation of the netlist (open: not written yet).
+     - ``make check-xprop``: the synthesized and the layout netlist from all
+       X, each reset alone and both, every reset flip-flop known at release.
    * - R9
      - A fabric reset inside an open configuration handshake could tear the
        word (0 or 6 paths).
@@ -92,8 +93,9 @@ First review
      - Held data loads only while the handshake is idle, and a reset clears
        the request, never the held data.
      - Register block unit bench (every fabric cycle of a transfer);
-       ``test=handshake_fabric`` and ``test=handshake_core`` (sampled
-       offsets).
+       ``test=handshake_fabric`` (fabric resets 0 to 7 fabric cycles into a
+       transfer), ``test=reset_core`` and ``test=workload`` (core resets 0, 3
+       and 6 core cycles into one).
    * - R10
      - Any nonzero matrix gave at least one path, so one LSB of input
        reported a path.
@@ -130,7 +132,8 @@ First review
      - none
      - Kept: sign-off counts registers only, and our figure includes the ten
        macros' clock pins and judges nothing that sign-off judges.
-     - Clock report script (open: not written yet).
+     - ``make check-clocks``: skew and insertion with the macros' clock pins
+       listed apart, at SS and FF.
 
 Second review
 -------------
@@ -168,7 +171,8 @@ Second review
      - The configuration is sampled with each frame's first accepted word and
        travels with the frame; after a core reset the stream input stays not
        ready until the configuration has arrived.
-     - ``test=reset_core`` and ``test=handshake_core``.
+     - ``test=reset_core`` (three configuration writes back to back after a
+       core reset) and ``test=workload``.
    * - S4
      - A write in its data phase when ``fabric_rst_n`` falls was acknowledged
        and lost.
@@ -182,4 +186,7 @@ Second review
      - serious
      - The clock gates' test enable is ``scan_en``, so gates are forced open
        in shift only; ``test_mode`` keeps only the reset bypass.
-     - Scan shift simulation through every chain (open: not written yet).
+     - ``make check-scan`` shifts through every chain. Capture with a stuck
+       enable is not simulated, because the project has no pattern
+       generator; the gate's test pin is tied to ``scan_en`` in
+       ``jade_clock_gate``'s callers.

@@ -114,6 +114,18 @@ def noise_only():
     return scenes.estimate([], noise_power=-30.0, seed=3)
 
 
+def isolated_impulses():
+    """Two full-scale samples that no snapshot holds together, each inside
+    every subarray position, so the covariance is a multiple of the identity.
+    Every kept eigenvalue then equals the noise estimate and each reciprocal
+    root divides by zero."""
+    i, q = scenes.zeros()
+    for antenna in (2, 5):
+        i[antenna, 23] = scenes.SAMPLE_MAX
+        q[antenna, 23] = -scenes.SAMPLE_MAX
+    return i, q
+
+
 def random_scene(seed):
     """One to four paths at random, with noise, for the sustained run."""
     import numpy as np
@@ -134,6 +146,7 @@ SCENES = [
     ("four_paths", four_paths),
     ("two_equal_paths", two_equal_paths),
     ("end_fire", end_fire),
+    ("isolated_impulses", isolated_impulses),
 ]
 
 
@@ -144,7 +157,7 @@ TRUTH = {
     "two_equal_paths": ([(0.2, 0.4), (0.2 + math.pi / 3, 0.4)], 0.02),
 }
 NO_PATHS = ["all_zero", "one_lsb", "noise_only"]
-SATURATED = ["end_fire"]
+SATURATED = ["end_fire", "isolated_impulses"]
 
 
 def check_scenes(config):
@@ -204,9 +217,8 @@ def main():
     write("figures", [record(engine.matrix_cycles(), first=True), record(engine.turnaround(), first=True)])
 
     frames = [frame_beats(make()) for _, make in SCENES]
-    frames += [frame_beats(random_scene(100))]
     write_case("workload", frames, [("workload", CONFIGS[2])])
-    print("workload:", ", ".join(name for name, _ in SCENES), "and a random scene")
+    print("workload:", ", ".join(name for name, _ in SCENES))
 
     traffic = [frame_beats(random_scene(110 + n)) for n in range(8)]
     write_case("traffic", traffic, [("traffic", CONFIGS[0]), ("traffic_c1", CONFIGS[1])])

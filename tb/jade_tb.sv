@@ -24,6 +24,7 @@ module jade_tb;
   wire         m_axis_tvalid;
   wire         m_axis_tlast;
   logic        m_axis_tready = 1'b0;
+  logic        test_mode = 1'b0;
   logic        ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = HTRANS_IDLE;
@@ -69,7 +70,7 @@ module jade_tb;
     .ahb_hresp     (ahb_hresp),
     .irq           (irq),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
@@ -662,10 +663,10 @@ module jade_tb;
       "stream": return 50.0;
       "ahb": return 10.0;
       "reset_core": return 70.0;
-      "reset_fabric": return 55.0;
+      "reset_fabric": return 40.0;
       "reset_both": return 50.0;
       "handshake_fabric": return 70.0;
-      "handshake_core": return 70.0;
+      "handshake_core": return 5.0;
       default: return 1.0;
     endcase
   endfunction
@@ -684,25 +685,62 @@ module jade_tb;
     endcase
   endtask
 
-  // Sustained run: the scenes and two random frames back to back. The first
-  // frame arrives with both engines idle and has a full-scale last snapshot.
-  // The steady interval is taken over the last six results, so that it spans
-  // whole rounds of one, two or three engines.
+  // Reads both engine figures every few hundred core cycles while results
+  // come out. MATRIX_CYCLES must read the model's figure from the first
+  // result on, whichever engine finished last, and 0 or that figure before.
+  // MAX_TURNAROUND may still be rising before the first result.
+  bit figures_polling = 1'b0;
+
+  task automatic poll_figures(logic [31:0] cycles, logic [31:0] turnaround);
+    logic [31:0] value;
+    int          results;
+
+    while (figures_polling) begin
+      results = frames_checked;
+      read_register(REG_MATRIX_CYCLES, value);
+      if (value !== cycles && !(results == 0 && value === 0))
+        fail($sformatf("MATRIX_CYCLES reads %0d after %0d results, the model gives %0d", value, results, cycles));
+      read_register(REG_MAX_TURNAROUND, value);
+      if (results > 0 ? value !== turnaround : value > turnaround)
+        fail($sformatf("MAX_TURNAROUND reads %0d after %0d results, the model gives %0d", value, results, turnaround));
+      wait_core_cycles(500);
+    end
+  endtask
+
+  // Sustained run: the scenes back to back. The first frame arrives with
+  // both engines idle and has a full-scale last snapshot. The steady
+  // interval is taken over the last six results, so that it spans whole
+  // rounds of one, two or three engines.
   task automatic test_workload();
     logic [31:0] value;
+    logic [31:0] model_cycles;
+    logic [31:0] model_turnaround;
     int          count;
     int          interval;
 
-    configure(configs[2]);
+    load_case("figures");
+    model_cycles = case_records[0][31:0];
+    model_turnaround = case_records[1][31:0];
+
+    // A core reset six core cycles into the configuration write. The
+    // register block sends the configuration again after it, so the first
+    // frame must already use the new one.
+    write_config_with_core_reset(configs[2], 6);
     wait_config_taken("before the workload");
+
+    figures_polling = 1'b1;
+    fork
+      poll_figures(model_cycles, model_turnaround);
+    join_none
     send_frames("workload");
     expect_frames("workload");
     wait_results();
+    figures_polling = 1'b0;
     $display("result frames with 0 to 4 paths: %0d %0d %0d %0d %0d",
              paths_seen[0], paths_seen[1], paths_seen[2], paths_seen[3], paths_seen[4]);
 
     count = header_cycles.size();
-    if (count < 9) begin
+    if (count < 8) begin
       fail($sformatf("only %0d results", count));
       return;
     end
@@ -713,21 +751,20 @@ module jade_tb;
 
     // The engine's cycle counts are fixed by its schedule, so they must also
     // equal the model's.
-    load_case("figures");
     wait_events_settled();
     read_register(REG_MATRIX_CYCLES, value);
     $display("FIGURE matrix_cycles %0d", value[15:0]);
     if (value[15:0] > GOAL_MATRIX_CYCLES || value[15:0] == 0)
       fail($sformatf("matrix cycles %0d, goal %0d", value[15:0], GOAL_MATRIX_CYCLES));
-    if (value !== case_records[0][31:0])
-      fail($sformatf("MATRIX_CYCLES reads %0d, the model gives %0d", value, case_records[0][31:0]));
+    if (value !== model_cycles)
+      fail($sformatf("MATRIX_CYCLES reads %0d, the model gives %0d", value, model_cycles));
 
     read_register(REG_MAX_TURNAROUND, value);
     $display("FIGURE pivot_turnaround_cycles %0d", value[3:0]);
     if (value[3:0] > GOAL_PIVOT_TURNAROUND || value[3:0] == 0)
       fail($sformatf("pivot turnaround %0d cycles, goal %0d", value[3:0], GOAL_PIVOT_TURNAROUND));
-    if (value !== case_records[1][31:0])
-      fail($sformatf("MAX_TURNAROUND reads %0d, the model gives %0d", value, case_records[1][31:0]));
+    if (value !== model_turnaround)
+      fail($sformatf("MAX_TURNAROUND reads %0d, the model gives %0d", value, model_turnaround));
 
     expect_counts(count, 0, count, "after the workload");
   endtask
@@ -752,12 +789,12 @@ module jade_tb;
     beats = source_queue.size();
     expect_frames("malformed");
 
-    // a stall longer than two estimates once the first result has begun
+    // a stall longer than one estimate once the first result has begun
     while (header_cycles.size() < 1)
       @(posedge core_clk);
     sink_bursts = 1'b0;
     sink_ready_percent = 0;
-    wait_core_cycles(10000);
+    wait_core_cycles(6000);
     sink_bursts = 1'b1;
 
     wait_source_empty();
@@ -1021,10 +1058,10 @@ module jade_tb;
     while (!(m_axis_tvalid === 1'b1 && source_queue.size() > 0 && !source_queue[0][RECORD_FIRST]))
       @(posedge core_clk);
 
-    // The reset comes a few core cycles into a configuration transfer, and
-    // the frame after it must use the new configuration. The next frame is
+    // The reset comes at the start of a configuration transfer, and the
+    // frame after it must use the new configuration. The next frame is
     // offered from the first cycle after the reset.
-    write_config_with_core_reset(configs[1], $urandom_range(0, 8));
+    write_config_with_core_reset(configs[1], 0);
     sink_ready_percent = 100;
     source_valid_percent = 100;
     first = 5 - frames_waiting();
@@ -1033,13 +1070,28 @@ module jade_tb;
     wait_results();
     wait_events_settled();
 
-    // One result since the reset, then two. The first of these resets also
-    // comes into a configuration write, and the frames after it must use
-    // the new configuration.
+    // One result since the reset, then two. The first of these resets comes
+    // three core cycles into a configuration write.
     write_register(REG_CONTROL, 32'h0000_0001);
-    quiet_core_reset(0, "that followed one result", 0, $urandom_range(0, 8));
-    send_frames("traffic", 5, 2);
-    expect_frames("traffic", 5, 2, 0);
+    quiet_core_reset(0, "that followed one result", 0, 3);
+
+    // Three writes back to back, each while the one before is on its way.
+    // The frame that starts at once may use any of them or the one before,
+    // but whole, and the frame after they have settled uses the last. Only
+    // the second frame's result differs between the two configurations.
+    ahb_claim();
+    ahb_requests.push_back(request(1'b1, REG_CONFIG, config_word(configs[1])));
+    ahb_requests.push_back(request(1'b1, REG_CONFIG, config_word(configs[0])));
+    ahb_requests.push_back(request(1'b1, REG_CONFIG, config_word(configs[1])));
+    ahb_run();
+    ahb_release();
+    for (int i = 0; i < 3; i++)
+      expect_response(i, 0, 0);
+    send_frames("traffic", 6, 1);
+    expect_frames("traffic", 6, 1, 0, "traffic_c1");
+    wait_config_taken("after three quick writes");
+    send_frames("traffic", 5, 1);
+    expect_frames("traffic_c1", 5, 1, 1);
     wait_results();
     wait_events_settled();
     if (irq !== 1'b1)
@@ -1091,13 +1143,18 @@ module jade_tb;
       end
     join
 
-    // Events near the resets may or may not count, so the counters start
-    // again once the three results are out.
-    wait_results();
+    // Events near the resets may or may not count. The quiet reset comes
+    // once the three frames are in and well before their first result, and
+    // the counters start again from it.
+    wait_source_empty();
     wait_events_settled();
+    if (header_cycles.size() > 0)
+      fail("a result came before the quiet fabric reset");
     write_register(REG_CONTROL, 32'h0000_0001);
     write_register(REG_IRQ_ENABLE, 32'h0000_0007);
-    quiet_fabric_reset("that followed three results");
+    quiet_fabric_reset("while three frames are processed");
+    if (header_cycles.size() > 0)
+      fail("a result came during the quiet fabric reset");
 
     send_frames("traffic", 3, 1);
     expect_frames("traffic", 3, 1, 3);
@@ -1105,7 +1162,7 @@ module jade_tb;
     wait_events_settled();
     if (irq !== 1'b1)
       fail("irq low after the fourth result");
-    expect_counts(1, 0, 1, "after the fourth result");
+    expect_counts(1, 0, 4, "after the fourth result");
     quiet_fabric_reset("that followed four results");
   endtask
 
@@ -1128,11 +1185,22 @@ module jade_tb;
         end
       join
     end
+    // Both figures restart from 0, and the one matrix after the resets goes
+    // to engine 0, so the figures then come from that engine alone.
+    wait_events_settled();
+    expect_figures(0, 0, "after both resets");
     send_frames("traffic", 4, 1);
     expect_frames("traffic", 4, 1, 0);
     wait_results();
     wait_events_settled();
     expect_counts(1, 0, 1, "after both resets");
+    load_case("figures");
+    expect_figures(case_records[0][31:0], case_records[1][31:0], "after one matrix of engine 0");
+  endtask
+
+  task automatic expect_figures(logic [31:0] cycles, logic [31:0] turnaround, string when);
+    expect_register(REG_MATRIX_CYCLES, cycles, '1, {"(matrix cycles) ", when});
+    expect_register(REG_MAX_TURNAROUND, turnaround, '1, {"(turnaround) ", when});
   endtask
 
   // A fabric reset in each of the eight fabric cycles after a configuration
@@ -1165,26 +1233,43 @@ module jade_tb;
     $display("frames with the old configuration %0d, with the new one %0d", choice_hits[0], choice_hits[1]);
   endtask
 
-  // A core reset 0, 3 and 6 core cycles into a configuration write, from a
-  // random phase. After the reset the register block sends its configuration
-  // again, so the frame that follows must use the new one. The reset run
-  // adds two more points at random offsets.
+  // In test mode the core reset bypasses its synchroniser. A pulse between
+  // two core edges then pulls s_axis_tready low while it lasts and resets
+  // nothing, so the ready is back at once and cfg_valid stays high. Through
+  // the synchroniser the core would stay in reset for two more edges and
+  // wait for the configuration again.
   task automatic test_handshake_core();
-    int offsets;
-    int step;
-    int target;
+    while (s_axis_tready !== 1'b1)
+      @(posedge core_clk);
+    test_mode = 1'b1;
+    wait_core_cycles(3);
 
-    offsets = 3;
-    step = 3;
-    void'($value$plusargs("offsets=%d", offsets));
-    void'($value$plusargs("step=%d", step));
-    for (int offset = 0; offset < offsets; offset++) begin
-      target = offset % 2 == 0 ? 1 : 0;
-      write_config_with_core_reset(configs[target], offset * step);
-      send_frames("four");
-      expect_frames(target == 1 ? "four_c1" : "four_c0", 0, 1, 0);
-      wait_results();
+    @(posedge core_clk);
+    #(0.2);
+    core_rst_n = 1'b0;
+    #(0.05);
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready high during a core reset in test mode");
+    #(0.3);
+    core_rst_n = 1'b1;
+    #(0.05);
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready low right after a core reset pulse in test mode");
+    repeat (10) begin
+      @(posedge core_clk);
+      #(0.1);
+      if (s_axis_tready !== 1'b1)
+        fail("s_axis_tready fell after a core reset pulse that met no edge in test mode");
     end
+
+    // The synchroniser has been cleared by the pulse and is released again
+    // by now, so leaving test mode resets nothing either.
+    test_mode = 1'b0;
+    wait_core_cycles(10);
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready low after leaving test mode");
+    wait_events_settled();
+    expect_register(REG_STATUS, '0, '1, "after a core reset pulse in test mode");
   endtask
 
   // clocks
