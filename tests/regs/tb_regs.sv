@@ -152,6 +152,7 @@ module tb_regs;
     .hreadyout       (ahb_hreadyout),
     .hrdata          (ahb_hrdata),
     .hresp           (ahb_hresp),
+    .irq             (irq),
     .errors          (checker_errors),
     .error_responses (checker_error_responses),
     .wait_cycles     (checker_wait_cycles)
