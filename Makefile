@@ -14,6 +14,8 @@ endif
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/eqcheck.mk
+include tools/views.mk
 
 .PHONY: all synth floorplan place cts route final check-floorplan clean FORCE
 all: place
@@ -29,7 +31,7 @@ endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) flow/config.mk tools/flow.mk flow/layer_rc.tcl \
-  flow/outline.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+  flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := tools/route_repair.tcl
@@ -103,7 +105,7 @@ test:
 	bash tests/run_all.sh
 
 # sign-off of a clean build to GDS, with our own gate-level and clock checks
-signoff: final check-floorplan check-scan check-xprop check-clocks
+signoff: final check-floorplan check-scan check-xprop check-clocks eqcheck views check-views
 	signoff run signoff/jade.toml
 
 signoff-early: place
@@ -111,3 +113,6 @@ signoff-early: place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(STAMPS)
+
+# equivalence and views read the final database, so they follow it
+eqcheck views: $(STAMPS)/final.done

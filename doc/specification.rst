@@ -326,14 +326,15 @@ Floorplan
 ---------
 
 The outline is a rectangle of 3:2, sized so that the synthesized netlist's
-cell area, macros included, fills 66% of the core. The trial netlist with two
-engines has 107,081 cells and 18,232 um2 of Liberty area (18,386 um2 by the
-cells' and macros' LEF sizes, of which the two input buffers take 1,404.5 um2
-and the eight banks 817.2 um2). At 66% that asks for 27,858 um2 of core, so
-the core is 204.34 by 136.35 um on the row grid, with a margin of 1.08 um all
-round (die 206.50 by 138.51 um). Scan flip-flops, hold buffers, the clock tree
-and timing repair add 8 to 12 points after that (73.8% placed, 77.7% routed in
-the first full runs).
+cell area, macros included, fills 66% of the core. It was fixed at RTL freeze
+from the netlist of commit 651c311: 107,538 cells and 18,483 um2 by the cells'
+and macros' LEF sizes, of which the two input buffers take 1,404.5 um2 and the
+eight banks 817.2 um2. At 66% that asks for 28,005 um2 of core. On the row
+grid (0.27 um rows, 0.054 um sites) the core is 507 rows by 3,789 sites,
+204.606 by 136.890 um (28,008.5 um2, aspect 1.495), with a margin of 1.08 um
+all round, so the die is 206.766 by 139.050 um (28,750.8 um2). Scan
+flip-flops, hold buffers, the clock tree and timing repair add 8 to 12 points
+after that (73.6% placed, 77.6% at global routing in run ``whole-2``).
 
 Data enters on the west edge and leaves on the east edge, and the floorplan
 follows it::

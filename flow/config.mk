@@ -39,14 +39,15 @@ export SDC_FILE = $(JADE_ROOT)/constraints/jade_func.sdc
 export JADE_SDC = $(SDC_FILE)
 
 # floorplan
-# The outline follows from the synthesized area at the starting utilization,
-# with an aspect of 3:2 (width to height), until it is frozen.
+# The outline is frozen at RTL freeze. It was derived from the
+# synthesized area of commit 651c311 (18,483 um2 with the macros) at 66%
+# starting utilization and an aspect of 3:2: 507 rows of 0.27 um and 3,789
+# sites of 0.054 um, inside a margin of 1.08 um.
 export JADE_UTILIZATION = 0.66
 export JADE_ASPECT = 1.5
 export JADE_CORE_MARGIN = 1.08
-export JADE_OUTLINE = $(JADE_BUILD)/flow/outline.mk
--include $(JADE_OUTLINE)
-export POST_SYNTH_TCL = $(JADE_FLOW)/outline.tcl
+export CORE_AREA = 1.080 1.080 205.686 137.970
+export DIE_AREA = 0.000 0.000 206.766 139.050
 export PRE_FLOORPLAN_TCL = $(JADE_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(JADE_FLOW)/scan_swap.tcl
 
