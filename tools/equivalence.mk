@@ -25,9 +25,9 @@ EQ_LIBERTY := $(foreach vt,LVT SLVT RVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
-.PHONY: eqcheck
-eqcheck: SHELL := /bin/bash
-eqcheck:
+.PHONY: equivalence
+equivalence: SHELL := /bin/bash
+equivalence:
 	@set -o pipefail; \
 	start=$$SECONDS; \
 	mkdir -p $(BUILD)/eq; \
