@@ -14,7 +14,7 @@ endif
 
 include tools/flow.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/views.mk
 
 .PHONY: all synth floorplan place cts route final check-floorplan clean FORCE
@@ -105,7 +105,7 @@ test:
 	bash tests/run_all.sh
 
 # sign-off of a clean build to GDS, with our own gate-level and clock checks
-signoff: final check-floorplan check-scan check-xprop check-clocks eqcheck views check-views
+signoff: final check-floorplan check-scan check-xprop check-clocks equivalence views check-views
 	signoff run signoff/jade.toml
 
 signoff-early: place
@@ -115,4 +115,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(STAMPS)
 
 # equivalence and views read the final database, so they follow it
-eqcheck views: $(STAMPS)/final.done
+equivalence views: $(STAMPS)/final.done
