@@ -1,0 +1,99 @@
+Runs
+====
+
+Every run that reached a stage worth recording, in order. Slack is at SS in
+func (setup) and at FF (hold), from sign-off where sign-off ran and from the
+flow's own report otherwise (marked "flow"). Overflow is the global router's
+final count, DRC the detailed router's. Area is the placed cell area without
+fill, macros included. A record (``.rst`` in this folder) explains each run
+that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 10 10 10 8 8 10 24
+
+   * - Run
+     - Tree
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record, note
+   * - synth-e1/e2/e3
+     - working tree at 07:02
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``001-engine-count.rst``: 77,911, 107,599 and 138,162 cells for one,
+       two and three engines; two chosen
+   * - route-1
+     - working tree at 07:30
+     - GDS
+     - -46.6
+     - -9.2
+     - +7.7
+     - 21
+     - 0
+     - 19,347
+     - ``002-first-route.rst``: covariance lane stage short; 124 clock pins
+       over the 60 ps slew limit
+   * - grid-2
+     - working tree at 07:45
+     - GDS
+     - 
+     - 
+     - 
+     - 119
+     - 0
+     - 
+     - ``003-power-grid.rst``: flow's drop estimate 160 mV to 40.5 mV with
+       denser straps
+   * - route-4
+     - working tree at 08:03
+     - GDS
+     - +17.9
+     - 0
+     - +8.5
+     - 119
+     - 0
+     - 
+     - macro clock buffers; sign-off slack, electrical and clocks pass
+   * - whole-1
+     - 1859e79 with the output unit's later edits
+     - GDS, whole sign-off
+     - +23.3
+     - 0
+     - +8.3
+     - 
+     - 0
+     - 19,290
+     - ``004-whole-signoff.rst``: DRC, LVS, slack, clocks pass; a cell and a
+       wire of one name stopped the netlist checks
+   * - place-5
+     - 651c311
+     - placement
+     - -69.2 (flow, ideal clocks, before repair)
+     - -7.4
+     - 
+     - 
+     - 
+     - 
+     - ``005-placed-timing.rst``: angle units' double-step stages
+   * - whole-2
+     - 651c311
+     - GDS, whole sign-off
+     - +23.8
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 19,100
+     - ``006-signoff-whole-2.rst``: all pass but structure and crossings,
+       both listed since; IR 2.19%
