@@ -17,7 +17,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tools/views.mk
 
-.PHONY: all synth floorplan place cts route final check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-final-floorplan report-timing check-negative clean FORCE
 all: place
 
 # Each stage keeps a hash of its inputs, and the stamp file changes only when
@@ -72,6 +72,10 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 check-floorplan: $(STAMPS)/place.done
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/jade_placed.def flow/config.mk --netlist $(SYNTH_DIR)/jade.v
 
+# the same rules on the final layout, with its utilization and SLVT share
+check-final-floorplan: $(STAMPS)/final.done
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/jade_final.def flow/config.mk --stage final
+
 # clock tree
 cts: $(STAMPS)/cts.done
 
@@ -100,12 +104,21 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/flow/jade.gds
 	touch $@
 
+# timing of one saved stage, such as REPORT_STAGE=4_cts, with the read ports
+REPORT_STAGE ?= 5_route
+report-timing:
+	JADE_STAGE=$(REPORT_STAGE) $(call FLOW_SCRIPT,flow/report_timing.tcl)
+
+# each own check above, run on a bad input made from the build, must fail
+check-negative: $(STAMPS)/final.done
+	bash tests/checks/negative.sh
+
 # tests: model self-tests, unit benches and every run of the block testbench
 test:
 	bash tests/run_all.sh
 
 # sign-off of a clean build to GDS, with our own gate-level and clock checks
-signoff: final check-floorplan check-scan check-xprop check-clocks equivalence views check-views
+signoff: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views
 	signoff run signoff/jade.toml
 
 signoff-early: place

@@ -204,9 +204,9 @@ def check(args):
             failures.append(f"starting utilization {start:.3f} is not {target}")
     placed = sum(cell_area(c["master"]) for c in components.values()
                  if not c["master"].startswith(("FILLER", "DECAP")))
-    notes.append(f"placed utilization {placed / core_area:.3f}")
+    notes.append(f"{args.stage} utilization {placed / core_area:.3f} (cells without fill and decap, macros and taps included)")
     if placed / core_area > 1.0:
-        failures.append(f"placed utilization {placed / core_area:.3f} is over 1")
+        failures.append(f"{args.stage} utilization {placed / core_area:.3f} is over 1")
 
     # macros
     inbufs = sorted(n for n, c in components.items() if c["master"] == "fakeram_256x64")
@@ -424,9 +424,10 @@ def check_chains(design, macros, chain_count, notes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="placed layout as DEF")
+    parser.add_argument("def_file", help="placed or final layout as DEF")
     parser.add_argument("config", help="the flow's config.mk")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--stage", default="placed", help="the layout's stage, for the report")
     args = parser.parse_args()
     try:
         failures, notes = check(args)
