@@ -17,7 +17,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tools/views.mk
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-final-floorplan report-timing check-negative clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-final-floorplan report-timing check-negative eco clean FORCE
 all: place
 
 # Each stage keeps a hash of its inputs, and the stamp file changes only when
@@ -103,6 +103,16 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/flow/jade.gds
 	touch $@
+
+# ECO round on the routed database, into 7_eco.odb. ECO_EDITS names the edits
+# (by default setup and hold repair); ECO_SPEF_DIR may give sign-off's
+# parasitics folder, whose SS.spef and FF.spef then replace extraction.
+ECO_EDITS ?= flow/eco_edits.tcl
+ECO_SPEF = $(if $(ECO_SPEF_DIR),JADE_SPEF_slow=$(abspath $(ECO_SPEF_DIR))/SS.spef JADE_SPEF_fast=$(abspath $(ECO_SPEF_DIR))/FF.spef)
+eco: $(STAMPS)/route.done
+	JADE_ECO_EDITS=$(abspath $(ECO_EDITS)) $(ECO_SPEF) $(call FLOW_SCRIPT,flow/eco.tcl) > $(BUILD)/flow/7_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/flow/7_eco.log; exit 1; }
+	grep -E "eco edits|worst slack|DRT-0198|Number of violations|ERROR" $(BUILD)/flow/7_eco.log
 
 # timing of one saved stage, such as REPORT_STAGE=4_cts, with the read ports
 REPORT_STAGE ?= 5_route
