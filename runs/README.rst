@@ -97,3 +97,46 @@ that decided something.
      - 19,100
      - ``006-signoff-whole-2.rst``: all pass but structure and crossings,
        both listed since; IR 2.19%
+   * - negative-1
+     - 2a53977
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``007-own-checks-eco.rst``: each of 7 own checks failed on its bad
+       input; the read-port report no longer skips a missing port
+   * - eco-1
+     - working tree at 15:00 (905693d layout)
+     - ECO, routed
+     - +23.0 (flow, sign-off parasitics)
+     - 0
+     - +7.8
+     - 
+     - 0
+     - 
+     - ``007-own-checks-eco.rst``: unconditional repair padded hold, 723
+       buffers; edits changed to repair only a failing check
+   * - eco-2
+     - 06ad89d (905693d layout)
+     - ECO, routed
+     - +23.0 before, +18.8 after (flow)
+     - 0
+     - +7.8 before, +8.0 after
+     - 
+     - 0
+     - 
+     - ``007-own-checks-eco.rst``: nothing failed its margin, no edit
+   * - eco-3
+     - 06ad89d, hold margin 15 ps (trial)
+     - ECO, routed
+     - +19.1 after (flow)
+     - 0
+     - +15.3 after
+     - 
+     - 0
+     - 
+     - ``007-own-checks-eco.rst``: 5,557 cells added, routed clean; not the
+       sign-off layout
