@@ -17,7 +17,7 @@ include tools/checks.mk
 include tools/equivalence.mk
 include tools/views.mk
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-final-floorplan report-timing check-negative eco clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-final-floorplan report-timing check-negative eco layout-picture clean FORCE
 all: place
 
 # Each stage keeps a hash of its inputs, and the stamp file changes only when
@@ -122,6 +122,11 @@ report-timing:
 # each own check above, run on a bad input made from the build, must fail
 check-negative: $(STAMPS)/final.done
 	bash tests/checks/negative.sh
+
+# the committed picture of the final layout, about 800 pixels across
+layout-picture: $(STAMPS)/final.done
+	JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) JADE_IMAGE=$(abspath doc/layout.png) JADE_IMAGE_RESOLUTION=0.26 \
+	  $(IMAGE_CMD) flow/layout_image.tcl
 
 # tests: model self-tests, unit benches and every run of the block testbench
 test:

@@ -140,3 +140,24 @@ that decided something.
      - 
      - ``007-own-checks-eco.rst``: 5,557 cells added, routed clean; not the
        sign-off layout
+   * - whole-3
+     - layout of 905693d, checks of 806af55
+     - GDS, whole sign-off
+     - +23.8
+     - 0
+     - +7.7
+     - 5 edges, 5 tracks (flow, after repair)
+     - 0
+     - 19,100
+     - ``008-signoff-whole-3.rst``: SIGNOFF PASS, 28 checks; IR 2.19%,
+       103.7 mW; five mutants survive
+   * - mutant-re
+     - 806af55, scratch copy with read_enable tied to 1 in both engines
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``008-signoff-whole-3.rst``: all 8 runs pass; the enable is power only
