@@ -75,9 +75,12 @@ against the RTL; none has been caught by a new test.
   differs only in the first busy cycle, when nothing reads it. We judge it
   equivalent.
 - 99, the configuration handshake's held word follows the fabric-side
-  register at every cycle instead of at launch. The core then takes a newer
-  configuration only when CONFIG is written again within the few cycles that
-  the previous configuration is crossing. The specification does not say
-  which configuration a frame that starts in that window takes, so no test
-  from the specification catches it. This is a gap in the specification and
-  in the bench, and it stays open.
+  register at every cycle instead of at each launch. The handshake relaunches
+  whenever it is idle, so the original delivers a new CONFIG value at the
+  next round trip and the mutant may deliver it one round trip earlier; both
+  lie within the 20 fabric cycles that the register map allows, so no test
+  from the specification can tell them apart. What the mutant breaks is the
+  held word's stability while the core copies it, which a zero-delay
+  simulation cannot show. That stability is the condition under which the
+  crossing is listed as qualified in ``signoff/jade.toml``; the crossings
+  check reads the structure, not this mutant. It stays listed as a survivor.
