@@ -161,3 +161,16 @@ that decided something.
      - 
      - 
      - ``008-signoff-whole-3.rst``: all 8 runs pass; the enable is power only
+   * - ci-1
+     - a0ec8cf, clean clone, empty HOME
+     - CI (``.ci/run``) to GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - passed in 36 minutes: tests, function and layout groups, early run,
+       equivalence; the final DEF's SHA-256 (530bfa11...) equals that of the
+       layout signed off in ``whole-3``, so the sign-off layout rebuilds from
+       committed files
