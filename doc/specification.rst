@@ -325,16 +325,20 @@ flip-flop has only an inverted output, so each chain inverts.
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2, sized so that the synthesized netlist's
-cell area, macros included, fills 66% of the core. It was fixed at RTL freeze
-from the netlist of commit 651c311: 107,538 cells and 18,483 um2 by the cells'
-and macros' LEF sizes, of which the two input buffers take 1,404.5 um2 and the
-eight banks 817.2 um2. At 66% that asks for 28,005 um2 of core. On the row
-grid (0.27 um rows, 0.054 um sites) the core is 507 rows by 3,789 sites,
-204.606 by 136.890 um (28,008.5 um2, aspect 1.495), with a margin of 1.08 um
-all round, so the die is 206.766 by 139.050 um (28,750.8 um2). Scan
-flip-flops, hold buffers, the clock tree and timing repair add 8 to 12 points
-after that (73.6% placed, 77.6% at global routing in run ``whole-2``).
+The outline is a rectangle whose die, the macro's LEF size, is 3:2. Its core
+is sized so that the synthesized netlist's cell area, macros included, fills
+66% of it. It was fixed at RTL freeze from the netlist of commit 651c311:
+107,538 cells and 18,483 um2 by the cells' and macros' LEF sizes, of which the
+two input buffers take 1,404.5 um2 and the eight banks 817.2 um2. At 66% that
+asks for 28,005 um2 of core. The core keeps a margin of 1.08 um (four rows)
+all round, so a die of width W and height H has a core of
+(W - 2.16) x (H - 2.16) um. With W = 1.5 H that gives H = 138.44 um. On the
+row and site grid (0.27 um rows, 0.054 um sites) the die is 513 rows by 3,847
+sites, 207.738 by 138.510 um (28,773.8 um2, aspect 1.4998), and the core is
+505 rows by 3,807 sites, 205.578 by 136.350 um (28,030.6 um2), for a starting
+utilization of 65.9%. One site more would make the die 28,781 um2 and one row
+less would raise the starting utilization to 66.2%. Scan flip-flops, hold
+buffers, the clock tree and timing repair add 8 to 12 points after that.
 
 Data enters on the west edge and leaves on the east edge, and the floorplan
 follows it::

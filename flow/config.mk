@@ -39,15 +39,16 @@ export SDC_FILE = $(JADE_ROOT)/constraints/jade_func.sdc
 export JADE_SDC = $(SDC_FILE)
 
 # floorplan
-# The outline is frozen at RTL freeze. It was derived from the
-# synthesized area of commit 651c311 (18,483 um2 with the macros) at 66%
-# starting utilization and an aspect of 3:2: 507 rows of 0.27 um and 3,789
-# sites of 0.054 um, inside a margin of 1.08 um.
+# The outline is frozen at RTL freeze. It was derived from the synthesized
+# area of commit 651c311 (18,483 um2 with the macros) at 66% starting
+# utilization. The die, which is the macro's LEF size, is 3:2: 3,847 sites of
+# 0.054 um by 513 rows of 0.27 um, with a margin of 20 sites and 4 rows all
+# round, so the core is 3,807 sites by 505 rows.
 export JADE_UTILIZATION = 0.66
 export JADE_ASPECT = 1.5
 export JADE_CORE_MARGIN = 1.08
-export CORE_AREA = 1.080 1.080 205.686 137.970
-export DIE_AREA = 0.000 0.000 206.766 139.050
+export CORE_AREA = 1.080 1.080 206.658 137.430
+export DIE_AREA = 0.000 0.000 207.738 138.510
 export PRE_FLOORPLAN_TCL = $(JADE_FLOW)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(JADE_FLOW)/scan_swap.tcl
 

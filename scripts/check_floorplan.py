@@ -22,7 +22,9 @@ SLVT_SHARE_LIMIT = 0.32
 SCAN_CHAINS = 16
 FABRIC_CHAIN = 15
 UTILIZATION_TOLERANCE = 0.01
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.003
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 
 SIDES = [
     (re.compile(r"^s_axis_"), "west"),
@@ -176,11 +178,21 @@ def check(args):
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
-    aspect = core_width / core_height
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
     target_aspect = float(config["JADE_ASPECT"])
-    notes.append(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+    notes.append(f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.1f} um2), aspect {aspect:.4f}")
+    notes.append(f"core {core_width:.3f} x {core_height:.3f} um ({core_area:.1f} um2)")
     if abs(aspect - target_aspect) > ASPECT_TOLERANCE:
-        failures.append(f"core aspect {aspect:.3f} is not {target_aspect}")
+        failures.append(f"die aspect {aspect:.4f} is not {target_aspect}")
+
+    # The die and the core both lie on the site and row grid.
+    for name, length, pitch in (("die width", die_width, SITE_WIDTH), ("die height", die_height, ROW_HEIGHT),
+                                ("core width", core_width, SITE_WIDTH), ("core height", core_height, ROW_HEIGHT),
+                                ("core margin", margin, ROW_HEIGHT)):
+        steps = length / pitch
+        if abs(steps - round(steps)) > 1e-3:
+            failures.append(f"{name} {length:.3f} um is not a whole number of {pitch} um steps")
 
     def cell_area(master):
         if master not in macros:

@@ -101,3 +101,15 @@ max = 11000
 [[goal]]
 figure = "bench_pivot_turnaround_cycles"
 max = 4
+
+# outline, fixed at RTL freeze: a 3:2 die whose core holds the synthesized
+# 18,483 um2 (cells and macros) at 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28780
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.497
+max = 1.503

@@ -41,6 +41,12 @@ sed -E 's/^(export JADE_UTILIZATION *= *).*/\10.60/' flow/config.mk > "$work/con
 expect floorplan-utilization "FAIL starting utilization" \
   python3 scripts/check_floorplan.py build/flow/jade_placed.def "$work/config_utilization.mk" --netlist build/synth/jade.v
 
+# floorplan: the old die of 206.766 x 139.050 um, whose core was 3:2 and whose
+# die is 1.487 to 1
+sed -E 's/^(DIEAREA \( 0 0 \) \( )[0-9]+ [0-9]+/\1206766 139050/' build/flow/jade_placed.def > "$work/die_aspect.def"
+expect floorplan-die-aspect "FAIL die aspect 1.4870" \
+  python3 scripts/check_floorplan.py "$work/die_aspect.def" flow/config.mk
+
 # floorplan: a register-file bank left movable
 sed -E 's/^( *- u_bank0\.u_macro fakeregfile_32x46 \+ )FIXED/\1PLACED/' build/flow/jade_placed.def > "$work/bank_placed.def"
 expect floorplan-macro "FAIL u_bank0.u_macro is PLACED, not fixed" \
