@@ -70,6 +70,12 @@ export PDN_TCL = $(JADE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.08
+
+# The tree and repair add about 14% more cells after placement, and with the
+# default congestion target the register block and the engines' register
+# files came out of global routing 12 gcell edges over capacity. A target of
+# 0.95 spreads those clusters a little more while they are being placed.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.95
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(JADE_FLOW)/scan_stitch.tcl
 export JADE_SCAN_CHAINS = 16
 
