@@ -33,7 +33,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) flow/config.mk tools/flow.mk flow/layer_rc.tcl \
   flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := tools/route_repair.tcl
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(NUM_ENGINES) $(RTL_FILES)))

@@ -54,6 +54,8 @@ dict for {inst_name pins} $macro_pins {
 }
 detailed_placement
 
+source $::env(JADE_FLOW)/scan_reorder.tcl
+
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(JADE_SDC)
