@@ -121,6 +121,12 @@ level stays local to a row of words. R2, R3 and R4 select with the one-hot
 registers of ``p`` and ``q`` (R4 with their AND), which change only between
 pivots. Eigenvector words are sign extended to 18 bits on R0 and R1.
 
+The R0 and R1 select registers take the decoded address only in a cycle with a
+read (``res_rd_en`` while ``done`` is high, or a lane read before that), and
+clear in every other cycle. The operand registers therefore load 0 one cycle
+later, whatever the address, so ``res_data0`` and ``res_data1`` read 0 two
+cycles after a cycle without a read.
+
 Every word has its own clock gate (``jade_clock_gate``) whose enable is the OR
 of its write hits, so a write port costs an AND-OR a bit and no hold
 multiplexer. The gates open while ``rst_n`` is low and in shift. In reset the

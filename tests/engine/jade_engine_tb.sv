@@ -139,7 +139,9 @@ module jade_engine_tb;
     load_last = 1'b0;
   endtask
 
-  // data is due two cycles after the address
+  // Data is due two cycles after the address. Each read is followed by a
+  // cycle without one, whose address names an eigenvector word, and the
+  // operands must then read 0 rather than that word.
   task automatic check_results(input int m);
     int base;
     base = m * (WORDS + 1);
@@ -150,15 +152,22 @@ module jade_engine_tb;
       res_addr1 = 8'(w + 1);
       @(negedge clk);
       res_rd_en = 1'b0;
+      res_addr0 = 8'(MATRIX_WORDS + w % 144);
+      res_addr1 = 8'(MATRIX_WORDS + (w + 1) % 144);
+      @(negedge clk);
       res_addr0 = 8'hff;
       res_addr1 = 8'hff;
-      @(negedge clk);
       if (res_data0 !== expect_words[base + w]) begin
         $error("matrix %0d word %0d: %h, model %h", m, w, res_data0, expect_words[base + w]);
         errors++;
       end
       if (res_data1 !== expect_words[base + w + 1]) begin
         $error("matrix %0d word %0d: %h, model %h", m, w + 1, res_data1, expect_words[base + w + 1]);
+        errors++;
+      end
+      @(negedge clk);
+      if (res_data0 !== 18'd0 || res_data1 !== 18'd0) begin
+        $error("matrix %0d: read data %h %h after a cycle without a read", m, res_data0, res_data1);
         errors++;
       end
     end
