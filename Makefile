@@ -119,14 +119,31 @@ REPORT_STAGE ?= 5_route
 report-timing:
 	JADE_STAGE=$(REPORT_STAGE) $(call FLOW_SCRIPT,flow/report_timing.tcl)
 
+# cells and area added from synthesis to each saved stage, by class
+.PHONY: report-cell-growth
+GROWTH_NETLIST ?= $(SYNTH_DIR)/jade.v
+GROWTH_RESULTS ?= $(FLOW_RESULTS)
+report-cell-growth:
+	JADE_NETLIST=$(abspath $(GROWTH_NETLIST)) JADE_RESULTS=$(abspath $(GROWTH_RESULTS)) \
+	  $(call FLOW_SCRIPT,scripts/cell_growth.tcl)
+
 # each own check above, run on a bad input made from the build, must fail
-check-negative: $(STAMPS)/final.done
+check-negative: $(STAMPS)/final.done views
 	bash tests/checks/negative.sh
 
 # the committed picture of the final layout, about 800 pixels across
 layout-picture: $(STAMPS)/final.done
 	JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) JADE_IMAGE=$(abspath doc/layout.png) JADE_IMAGE_RESOLUTION=0.26 \
 	  $(IMAGE_CMD) flow/layout_image.tcl
+
+# the committed placement picture, each unit's cells in its own colour
+.PHONY: placement-picture
+PLACEMENT_DEF ?= $(BUILD)/flow/jade_final.def
+PLACEMENT_PICTURE ?= doc/placement.png
+PLACEMENT_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+placement-picture: $(STAMPS)/final.done
+	$(PYTHON) scripts/placement_picture.py $(PLACEMENT_DEF) $(PLACEMENT_PICTURE) $(addprefix --lef ,$(PLACEMENT_LEFS))
 
 # tests: model self-tests, unit benches and every run of the block testbench
 test:
@@ -144,3 +161,8 @@ clean:
 
 # equivalence and views read the final database, so they follow it
 equivalence views: $(STAMPS)/final.done
+
+# equivalence proofs of surviving mutants
+.PHONY: formal
+formal:
+	bash tests/formal/run.sh

@@ -99,6 +99,97 @@ expect clocks-slew-limit "ERROR slew .* over 20.0 ps" make --no-print-directory 
 expect read-ports-missing "ERROR read port engine 0 R5: no registers named no_such_register" \
   env JADE_READ_PORTS="R0 read_data0 R5 no_such_register" make --no-print-directory report-timing REPORT_STAGE=4_cts
 
+# hand-off views: check-views pointed at one bad view, with its logs kept apart
+for file in build/views/jade.lef build/views/jade_ss.lib build/views/jade.v build/views/jade_func.sdc; do
+  [[ -s $file ]] || { echo "NEGATIVE FAIL: $file is missing; run make views first"; exit 1; }
+done
+
+# views: the stream input's valid pin moved to the north edge
+python3 - build/views/jade.lef "$work/views_pin_north.lef" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+pin = re.search(r"^  PIN s_axis_tvalid\n.*?^  END s_axis_tvalid\n", text, re.S | re.M)
+if size is None or pin is None:
+    sys.exit("no size or no pin s_axis_tvalid in the LEF")
+x, top = float(size.group(1)) / 2, float(size.group(2))
+shape = f"LAYER M5 ;\n        RECT  {x:.3f} {top - 0.084:.3f} {x + 0.024:.3f} {top:.3f} ;"
+moved = re.sub(r"LAYER \w+ ;\s*RECT [^;]*;", shape, pin.group(0))
+open(sys.argv[2], "w").write(text.replace(pin.group(0), moved))
+PY
+expect views-pin-side "FAIL lef: pin s_axis_tvalid is on the north edge, not on the west edge" \
+  make --no-print-directory check-views VIEWS_CHECK_LEF=$work/views_pin_north.lef VIEWS_CHECK_DIR=$work/views_pin_side
+
+# views: an abstract of the die before RTL freeze, 206.766 x 139.050 um
+sed -E 's/^(  SIZE )[0-9.]+ BY [0-9.]+ ;/\1206.766 BY 139.05 ;/' build/views/jade.lef > "$work/views_old_size.lef"
+expect views-lef-size "FAIL lef: size 206.766 x 139.050 um is not the final die" \
+  make --no-print-directory check-views VIEWS_CHECK_LEF=$work/views_old_size.lef VIEWS_CHECK_DIR=$work/views_lef_size
+
+# views: the slow model without the hold arcs of s_axis_tvalid
+mkdir -p "$work/views_hold"
+python3 - build/views/jade_ss.lib "$work/views_hold/jade_ss.lib" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+
+def closing(start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+
+start = text.find('pin("s_axis_tvalid")')
+if start < 0:
+    sys.exit("no pin s_axis_tvalid in the model")
+end = closing(start)
+pin = text[start:end]
+kept, position, dropped = [], 0, 0
+while (timing := pin.find("timing()", position)) >= 0:
+    stop = closing(start + timing) - start
+    kept.append(pin[position:timing])
+    if "timing_type : hold_" in pin[timing:stop]:
+        dropped += 1
+    else:
+        kept.append(pin[timing:stop])
+    position = stop
+kept.append(pin[position:])
+if not dropped:
+    sys.exit("s_axis_tvalid has no hold arc to drop")
+open(sys.argv[2], "w").write(text[:start] + "".join(kept) + text[end:])
+PY
+expect views-hold-arc "FAIL jade_ss.lib: input s_axis_tvalid has no hold arc against core_clk" \
+  make --no-print-directory check-views VIEWS_CHECK_SLOW=$work/views_hold/jade_ss.lib VIEWS_CHECK_DIR=$work/views_hold_arc
+
+# views: one buffer of the netlist swapped for a cell that neither the kit nor the memories have
+sed '0,/^ BUFx2_ASAP7_75t_L /s// UNKNOWN_BUFFER /' build/views/jade.v > "$work/views_unknown_cell.v"
+expect views-unknown-cell "FAIL netlist: unknown cell UNKNOWN_BUFFER" \
+  make --no-print-directory check-views VIEWS_CHECK_NETLIST=$work/views_unknown_cell.v VIEWS_CHECK_DIR=$work/views_unknown_cell
+
+# views: a second module in the netlist
+{ cat build/views/jade.v; printf 'module spare_gates (a, y);\n input a;\n output y;\n INVx1_ASAP7_75t_R u_inv (.A(a), .Y(y));\nendmodule\n'; } \
+  > "$work/views_extra_module.v"
+expect views-extra-module "FAIL netlist: modules besides one jade: \['spare_gates'\]" \
+  make --no-print-directory check-views VIEWS_CHECK_NETLIST=$work/views_extra_module.v VIEWS_CHECK_DIR=$work/views_extra_module
+
+# views: functional constraints that name a port the netlist does not have
+{ cat build/views/jade_func.sdc; echo "set_input_delay 100 -clock core_clk [get_ports s_axis_tuser]"; } > "$work/views_func.sdc"
+expect views-sdc-warning "Warning [0-9]+: views_func.sdc line [0-9]+, port 's_axis_tuser' not found" \
+  make --no-print-directory check-views "VIEWS_CHECK_SDC=$work/views_func.sdc build/views/jade_shift.sdc" VIEWS_CHECK_DIR=$work/views_sdc_warning
+
+# cell growth: a synthesized netlist whose instance names the layout lacks,
+# so every layout cell is new and none has a known name
+sed -E 's/^( +[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +\\?)/\1renamed_/' build/synth/jade.v > "$work/growth_renamed.v"
+expect growth-unclassified "ERROR cell growth: 2_floorplan has [0-9]+ unclassified cells" \
+  make --no-print-directory report-cell-growth GROWTH_NETLIST=$work/growth_renamed.v
+
+# cell growth: the routed database missing
+mkdir -p "$work/growth_results"
+for stage in 2_floorplan 3_place 4_cts 6_final; do
+  ln -sf "$(pwd)/build/flow/results/asap7/jade/base/$stage.odb" "$work/growth_results/"
+done
+expect growth-missing-stage "ERROR cell growth: missing .*5_route.odb" \
+  make --no-print-directory report-cell-growth GROWTH_RESULTS=$work/growth_results
+
 printf '%s\n' "${summary[@]}"
 if [[ $missed -ne 0 ]]; then
   echo "NEGATIVE FAIL: $missed checks passed a bad input"
