@@ -150,8 +150,9 @@ test:
 	bash tests/run_all.sh
 
 # sign-off of a clean build to GDS, with our own gate-level and clock checks
-signoff: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views
-	signoff run signoff/jade.toml
+SIGNOFF_CORES ?= 4
+signoff: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views check-negative
+	signoff run signoff/jade.toml -j $(SIGNOFF_CORES)
 
 signoff-early: place
 	signoff run signoff/jade.toml --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
