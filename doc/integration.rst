@@ -1,0 +1,523 @@
+JADE integration notes
+======================
+
+JADE is a flat ASAP7 hard macro, the joint angle-delay estimator of the
+Marigold-JADE specification. It takes channel estimates on one AXI4-Stream,
+returns angle, delay and power results on another, and is set up over an
+AHB-Lite register port. It holds ten SRAMs. The SoC places four copies, one
+per sector group. This page tells the SoC team how to place, power, clock,
+reset, test and time them. What a port or register does is specified in the
+JADE interface, and the JADE block specification covers the inside of the
+block.
+
+Figures name the run that made them. Run ``whole-3`` is the last whole
+sign-off, made on the previous outline, and the pin positions and scan chains
+come from the layout of run ``o1`` on the present one.
+
+Outline and placement
+---------------------
+
+The block is a ``CLASS BLOCK`` macro of 207.738 x 138.510 um, which is exactly
+3,847 sites of 0.054 um by 513 rows of 0.27 um. Its core sits 1.08 um inside
+the outline on every side. The abstract obstructs M1 to M9 (and the Vt implant
+layers) over the whole outline, so the SoC cannot route through a copy below
+the Pad layer. The block's own signals stay on M1 to M7, and M8 and M9 carry
+its power grid.
+
+A copy may be placed in four orientations, and its origin (the lower-left
+corner of the placed outline) must then lie on the grid below. The grid is
+counted from the SoC's origin, with the kit's M4 and M5 tracks starting 12 nm
+from it as they do in the block. 0.432 um is the least common multiple of the
+site width and the 0.048 um track pitch of M4 and M5, and 2.16 um is that of
+the row height and the same pitch. Because the width and height of the block
+are not whole numbers of track pitches, a mirror moves the pins off the SoC's
+tracks (by 18 nm in x and 6 nm in y), and the offsets in the table put them
+back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Orientation
+     - DEF
+     - Origin x
+     - Origin y
+   * - R0
+     - N
+     - a multiple of 0.432 um
+     - a multiple of 2.16 um
+   * - MY (flipped east to west)
+     - FN
+     - 0.270 um plus a multiple of 0.432 um
+     - a multiple of 2.16 um
+   * - MX (flipped north to south)
+     - FS
+     - a multiple of 0.432 um
+     - 0.810 um plus a multiple of 2.16 um
+   * - R180
+     - S
+     - 0.270 um plus a multiple of 0.432 um
+     - 0.810 um plus a multiple of 2.16 um
+
+Quarter turns (R90, R270) are not allowed. The east and west pins are on M4,
+which runs horizontally, and the north and south pins on M5, which runs
+vertically, so a quarter turn would put every pin across its layer's direction.
+It would also turn the gates of the cells inside.
+
+We suggest a hard placement halo of 2 um round each copy, as the block keeps
+round its own memories. It keeps the SoC's cells off an outline that is
+obstructed up to its edge, and it gives the SoC's router room to leave the
+densest pin group (67 pins in 11.9 um on the west edge) on M4. Between two
+copies placed side by side, leave either no channel for cells or one wide
+enough for the SoC's well taps, because rows cut short between two macros get
+no taps on this kit.
+
+Pins
+----
+
+There are 259 signal pins. Every pin shape is 0.024 um wide and 0.084 um deep,
+and neighbouring pins stand at least 0.096 um apart (every second track).
+Positions are measured along the edge from the south-west corner of the block
+in R0. Chain 15 is the only scan chain on ``fabric_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 36 9 7 19 20
+
+   * - Side
+     - Ports
+     - Dir
+     - Layer
+     - Along the edge (um)
+     - Clock
+   * - west
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - M4
+     - y 46.0 to 57.9
+     - ``core_clk``
+   * - west
+     - ``s_axis_tready``
+     - out
+     - M4
+     - y 48.6
+     - ``core_clk``
+   * - east
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - M4
+     - y 0.8 to 21.7
+     - ``core_clk``
+   * - east
+     - ``m_axis_tready``
+     - in
+     - M4
+     - y 14.3
+     - ``core_clk``
+   * - north
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:8]``, ``ahb_hwdata[2:0]``,
+       ``ahb_hready``
+     - in
+     - M5
+     - x 122.8 to 128.0
+     - ``fabric_clk``
+   * - north
+     - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``, ``irq``
+     - out
+     - M5
+     - x 125.0 to 135.6
+     - ``fabric_clk``
+   * - north
+     - ``ahb_htrans[0]``, ``ahb_hwdata[7:3]`` (not read by the block)
+     - in
+     - M5
+     - x 0.8 to 1.3
+     - ``fabric_clk``
+   * - south
+     - ``core_clk``
+     - in
+     - M5
+     - x 101.3
+     - 
+   * - south
+     - ``fabric_clk``
+     - in
+     - M5
+     - x 128.4
+     - 
+   * - south
+     - ``core_rst_n``, ``fabric_rst_n``
+     - in
+     - M5
+     - x 122.3, 123.0
+     - asynchronous
+   * - south
+     - ``scan_en``, ``test_mode``
+     - in
+     - M5
+     - x 127.3, 123.3
+     - static
+   * - south
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - M5
+     - x 14.5 to 201.8
+     - ``core_clk``
+   * - south
+     - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - M5
+     - x 126.6, 128.9
+     - ``fabric_clk``
+
+The six inputs that the block does not read were placed at the west end of the
+north edge, away from the rest of the register port. They must still be
+connected, to the bus or to a tie.
+
+Power
+-----
+
+The supply pins are the block's own M9 straps. They run south to north over
+the core, from y = 1.071 um to 137.439 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - Centres in R0
+   * - ``VDD``
+     - M9
+     - 19
+     - 1.6 um
+     - 10.8 um
+     - x = 5.68 um + k 10.8 um
+   * - ``VSS``
+     - M9
+     - 19
+     - 1.6 um
+     - 10.8 um
+     - x = 3.08 um + k 10.8 um
+
+The SoC's grid meets the block on these straps. Because the abstract
+obstructs M9 between them, the simplest connection comes from above. Straps on
+the Pad layer run east to west across each copy and drop onto every M9 strap
+they cross with V9 vias. That needs no alignment in x, and it works for every
+orientation. If the SoC's grid ends at M9 instead, its straps must lie exactly
+on the block's straps where they meet a copy. In a copy flipped east to west the
+centres move to x = 7.658 um + k 10.8 um for ``VDD`` and 10.258 um + k 10.8 um
+for ``VSS``, counted from the copy's west edge.
+
+On the sustained workload (testbench run ``test=workload``) in functional mode
+at SS, one copy draws 103.7 mW (run ``whole-3``), about 165 mA at 0.63 V, and
+the four copies about 415 mW. That figure is an estimate. It takes the
+memories' power as the specification states it (4 mW for each input buffer
+and 2 mW for each bank, 24 mW together), and it leaves out glitch power.
+
+The specification allows a static drop of 3% per rail (18.9 mV at 0.63 V),
+and the drops of the block and of the SoC add. Sign-off measured the block's
+own drop with every M9 strap held at the supply. What remains is the SoC's
+share, from its supply down to every point of the block's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block (run ``whole-3``)
+     - Left for the SoC
+   * - ``VDD``
+     - 3% (18.9 mV)
+     - 2.19% (13.8 mV, worst at ``u_bank5``)
+     - 0.81% (5.1 mV)
+   * - ``VSS``
+     - 3% (18.9 mV)
+     - 2.09% (13.1 mV)
+     - 0.91% (5.8 mV)
+
+Clocks
+------
+
+``core_clk`` runs at 1.05 GHz (0.952 ns) and carries both streams.
+``fabric_clk`` runs at 400 MHz (2.5 ns), asynchronous to ``core_clk``, and
+carries the register port and the interrupt. In scan shift both run at
+100 MHz (10 ns). The block was closed with a setup uncertainty of 30 ps on
+``core_clk`` and 75 ps on ``fabric_clk`` and a hold uncertainty of 8 ps on
+both, so the SoC's clock jitter must fit inside these. The two clocks meet
+only in the register block's synchronisers and handshakes, so the SoC needs no
+phase relation between them.
+
+Each clock has its own tree inside the block, built for SS, and starts at its
+pin. The timing models carry the tree as a shortest and a longest path from
+the pin to the block's clock sinks. The values below are for a 20 ps rising
+edge at the pin, from the hand-off views of the ``whole-3`` layout. Sign-off
+held the registers on port paths within 11.0 ps of their mean arrival on
+``core_clk`` at SS (run ``whole-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` shortest (ps)
+     - ``core_clk`` longest (ps)
+     - ``fabric_clk`` shortest (ps)
+     - ``fabric_clk`` longest (ps)
+   * - SS
+     - 165.1
+     - 221.3
+     - 96.6
+     - 105.7
+   * - TT
+     - 127.4
+     - 167.1
+     - 73.7
+     - 80.3
+   * - FF
+     - 106.3
+     - 137.4
+     - 60.8
+     - 66.0
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchroniser of its own clock
+inside the block, so the SoC may drive them from any source. A core reset
+alone clears the core and leaves the register port working, and the
+configuration is sent to the core again after the release. A fabric reset
+alone returns the registers to their defaults and clears ``irq``, while the
+core finishes its frames with the configuration it holds. When both are
+asserted, as at power-up, their order is free. The JADE interface gives the
+full behaviour at the ports (section Resets), and the JADE block
+specification the reasons (section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - First access after the release
+   * - ``core_rst_n``
+     - 10 core cycles (9.5 ns)
+     - ``s_axis_tready`` stays low until the configuration has reached the
+       core again, so the first word is taken when the stream handshake
+       allows it.
+   * - ``fabric_rst_n``
+     - 11 fabric cycles (27.5 ns)
+     - An address phase that ends on one of the first two fabric edges after
+       the release (three when the synchroniser goes metastable) is answered
+       with ERROR. Start the first transfer so that its address phase ends on
+       the fourth edge or later.
+
+Both clocks must run throughout every reset. The SoC's interconnect must also
+drive ``ahb_hready`` high whenever no data phase is stalled, for at least one
+fabric edge during the power-up reset too (JADE interface, section Register
+port).
+
+Test
+----
+
+The block has full scan in 16 chains. In functional use ``scan_en`` and
+``test_mode`` must both be held low. ``test_mode`` is held high through
+manufacturing test. It bypasses the reset synchronisers, so that the tester
+drives every reset directly. ``scan_en`` high selects shift and forces every
+clock gate open. Shift runs on both clocks at the rate given in section
+Clocks.
+
+Each scan flip-flop passes its inverted output to the next one, so a chain of
+odd length returns its input inverted. The lengths below are from the layout
+of run ``o1``. The four flip-flops of the two reset synchronisers are not
+scanned, because they have an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Output
+   * - 0, 3, 6, 9, 12
+     - ``core_clk``
+     - 1,379
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``core_clk``
+     - 1,380
+     - true
+   * - 15
+     - ``fabric_clk``
+     - 277
+     - inverted
+
+A full load of the longest chain takes 1,380 shift cycles, 13.8 us.
+
+Timing models
+-------------
+
+``make views`` writes a Liberty model for each of three corners, ``ss``
+(0.63 V, 100 C), ``ff`` and ``tt``. Each is made in a layout session of its own
+from the final database and its extracted parasitics, because with several
+corners loaded the fast model would take the slow clock-to-output and hide
+hold misses at the top. The functional constraints given to these sessions have no
+``set_driving_cell``, because the model would otherwise count the clock port's
+driver into every arc, and hold at the top would look about 25 ps better than
+it is. SS and FF are the sign-off corners (setup at SS, hold at FF and SS). TT
+was not signed off.
+
+The block was closed against the port budgets below. A budget is the time
+that the SoC may spend outside the block. An input may arrive that long after
+the clock edge, and an output must leave that much of the period to the SoC.
+The edge is the one at the block's registers. The hand-off constraints name
+the register whose clock arrives closest to the mean as the reference, so at
+the SoC's side of the pin the budget starts about one insertion delay after
+the edge at the clock pin. Inputs were driven by
+``BUFx4_ASAP7_75t_R`` and outputs loaded with 5 fF. Every minimum budget is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``s_axis_*``
+     - ``core_clk``
+     - 430 ps each way
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 380 ps each way
+   * - ``ahb_*``, ``irq``
+     - ``fabric_clk``
+     - 1.25 ns each way
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 476 ps (half the period)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fabric_clk``
+     - 1.25 ns (half the period)
+   * - every port in scan shift
+     - both
+     - 5 ns (half the period)
+
+The models' arcs start at the block's clock pins and include the tree. For
+example, in the views of the ``whole-3`` layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup of ``s_axis_tvalid`` to ``core_clk`` (ps)
+     - ``core_clk`` to ``m_axis_tvalid`` (ps)
+   * - SS
+     - 248.8
+     - 260.3
+   * - TT
+     - 184.0
+     - 191.7
+   * - FF
+     - 149.2
+     - 154.3
+
+A copy can be timed at the top in either of two ways.
+
+* With the models, read ``jade_ss.lib`` and ``jade_ff.lib`` (and the LEF for
+  the layout). The SoC supplies its own clock definitions, its drive at every
+  input and the clock's slew at the pins. The reset pins and ``test_mode``
+  carry no arcs, because the resets are released through the block's own
+  synchronisers and ``test_mode`` is static. ``scan_en`` has setup and hold
+  arcs against both clocks.
+* With flat timing, read ``jade.v`` for each copy and the SPEF of the corner
+  with ``read_spef -path`` under each copy's instance. The block's own
+  exceptions for the clock crossings and the resets (the ``set_max_delay``
+  and ``set_false_path`` lines of ``jade_func.sdc`` and ``jade_shift.sdc``)
+  must then be applied under each copy's path, and the memories need their
+  10% derate, as in the block.
+
+The block leaves +23.8 ps of setup slack at SS and +7.7 ps of hold slack at FF
+beyond its own uncertainties (run ``whole-3``). On this kit, hold inside a
+block can read 4 to 6 ps worse in flat timing at a top than in the block
+alone, which would leave 1.7 to 3.7 ps.
+
+The memories have a typical Liberty view only, which every corner reads with a
+10% derate. Any figure on a path that starts or ends at a memory is therefore
+an estimate, and so are the power and the IR drop above. The port arcs and the
+clock-tree paths of the models do not pass through a memory, because every
+memory's output is registered in its wrapper and the memories' clock pins hang
+on buffers of the tree.
+
+The four copies
+---------------
+
+Nothing couples the copies. Each has its own clocks, resets, register port,
+interrupt, scan chains and supply pins, and no signal, state or timing
+constraint runs from one copy to another. All four are the same block, so they
+return the same ``ID`` and ``VERSION``, and software tells them apart by the
+address windows that the SoC's interconnect decodes. Skew between the clocks
+of different copies matters only to the SoC's own paths between them, which
+the port budgets above cover.
+
+What does depend on placement and orientation:
+
+* A mirrored copy turns its port groups to the other edge. In MY the stream
+  input faces east and the results leave on the west edge, and in MX the
+  register port faces south.
+* The origin of each copy must follow the grid in the table of section Outline
+  and placement for its orientation.
+* If the SoC's grid joins the copies on M9, the strap positions change with a
+  flip from east to west. A grid that comes down from the Pad layer is not
+  affected.
+* The SoC's own drop to each copy depends on where the copy sits on the SoC's
+  grid, and copies side by side draw about 165 mA each from the same straps.
+* Wire lengths from the SoC's logic to the ports count against the port
+  budgets above. The result stream leaves near the south end of the east edge
+  in R0, and the stream input enters in the middle of the west edge.
+
+The block's own timing, power and IR drop do not change with orientation, and
+the same models and parasitics serve every copy.
+
+Known limits and open items
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - The present outline has not been through sign-off yet. Power, drop,
+       slack and the models' figures above are those of run ``whole-3`` on
+       the previous outline.
+     - previous outline 206.766 x 139.050 um, present 207.738 x 138.510 um
+   * - The SoC's share of the static drop is small.
+     - 5.1 mV on ``VDD`` and 5.8 mV on ``VSS`` down to the M9 straps (run
+       ``whole-3``)
+   * - Hold margin for flat timing at the top is small.
+     - +7.7 ps at FF in the block, 1.7 to 3.7 ps left after a 4 to 6 ps loss
+       (run ``whole-3``)
+   * - The SS model's minimum period for ``core_clk`` comes from the layout
+       tool's own extraction, which reads less setup slack than sign-off's.
+     - 949.4 ps against 952 ps (2.6 ps of slack), where sign-off gives
+       +23.8 ps (views of the ``whole-3`` layout)
+   * - The memories have typical views only, so power, drop and memory paths
+       are estimates.
+     - 24 mW of the 103.7 mW is the memories' power as the specification
+       states it (run ``whole-3``)
+   * - Sign-off's DRC deck ran on part of the die, and some rules that stock
+       blocks also break were not judged. A full-chip DRC will report these in
+       every copy.
+     - 59 of 294 windows; 70,765 markers in 14 rules (run ``whole-3``)
+   * - There is no LVS deck for ASAP7. Sign-off traced metal and vias to the
+       cells' pins instead.
+     - 7 of 7 items (run ``whole-3``)
+   * - Antennas were not judged, and the LEF carries no antenna areas.
+     - sign-off's antenna check did not apply (run ``whole-3``)
+   * - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints
+       of its own, so at-speed capture has not been timed.
+     - only ``func`` and ``shift`` are constrained
+   * - No SoC top has been built with the block, so the halo, the grid
+       connection from the Pad layer and flat timing at a top are untried.
+     - not run
