@@ -16,8 +16,13 @@ that the held word is stable while a request is open, so the testbench now
 asserts exactly that. ``jade_tb_handshake_checker`` is bound to every
 ``jade_handshake`` instance (both the configuration and the report handshake)
 and fails the run when ``held`` changes in a source cycle that follows one with
-``request`` high. Both the register unit bench and the block testbench compile
-it. On a scratch copy of the RTL with the mutant applied to the configuration
+``request`` high. The register unit bench and the project's run of the block
+testbench (``tests/bench/run.sh``, part of ``make test``) compile it from
+``tests/bench/jade_handshake_check.sv``. Sign-off's own build of the testbench
+leaves it out, because its design check fails a bench that reaches inside the
+design (``bench/inside``, seen in the first try of run ``whole-4``). The lines
+below were printed when the checker still stood in
+``tb/jade_tb_ahb_checker.sv``; it moved unchanged. On a scratch copy of the RTL with the mutant applied to the configuration
 instance only (``/var/cache/jade-build/mutants-h/m99``), all four seeds of the
 register bench fail (31 to 37 assertion failures each, no other failure), and
 so do the block runs ``ahb`` and ``handshake_fabric``::

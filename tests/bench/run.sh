@@ -19,6 +19,9 @@ mkdir -p "$build/logs"
 
 # sources, packages first
 bench=(tb/jade_tb_pkg.sv tb/jade_tb_axis_checker.sv tb/jade_tb_ahb_checker.sv tb/jade_tb.sv)
+# The handshake check binds inside the design, which sign-off's bench must
+# not do, so only this run of the testbench carries it.
+bench+=(tests/bench/jade_handshake_check.sv)
 design=($(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$') sim/*.sv)
 printf "%s\n" "${design[@]/#/$root/}" "${bench[@]/#/$root/}" > "$build/jade_tb.f"
 

@@ -7,4 +7,5 @@
 ../../rtl/jade_regs_core.sv
 ../../rtl/jade_regs.sv
 ../../tb/jade_tb_ahb_checker.sv
+../bench/jade_handshake_check.sv
 tb_regs.sv
