@@ -322,6 +322,15 @@ functional enables. There are 16 scan chains on ``scan_in[15:0]`` and
 ``fabric_clk``. Scan flip-flops are placed after synthesis. ASAP7's scan
 flip-flop has only an inverted output, so each chain inverts.
 
+The chains are stitched by location after the first global placement, and
+ordered again once the clock tree is built, so that each chain visits the
+flip-flops of one leaf of the tree one after another. A shift path has no
+logic to absorb the skew between two leaves, so each step between leaves is a
+hold repair. The reorder keeps each chain's flip-flops, ends and length, and
+cut the steps between leaves from 11,883 to 1,957 and the hold buffers from
+7,933 to 3,163 (record 'Cell and area growth from synthesis to the final
+layout').
+
 Floorplan
 ---------
 
@@ -364,6 +373,20 @@ datapath between them. Every macro has a 2 um hard blockage round it, because
 rows that narrow would get no well taps. The macros are found by their
 masters in ``flow/macros.tcl``, which fails if it finds other than two and
 eight.
+
+The logic is placed by the tool. Synthesis flattens the design, so only the
+registers keep their unit's name, and a fence would hold the registers
+without their logic. In the final layout the covariance unit fills the
+north-west round the banks, engine 0 the north and centre, engine 1 the
+south-east, and the output unit the south-west and centre, between the banks
+and engine 1. The output unit's only links are the engines' result reads and
+the result stream, and the placer puts the result stream's pins at the south
+end of the east edge, nearest its output registers. So the output unit does
+not sit on the east edge, as the block plan drew it. Setting the result pins
+to the middle of the east edge did not move it, and its paths meet timing
+where it is. The global placer aims at a routing congestion of 0.95 rather
+than the default, because the tree and repair add about a tenth more cells
+after placement, in the register files' clusters above all.
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a
 2.7 um pitch (M5 crosses the macros' M4 pins and joins them), M7 straps every
