@@ -2,16 +2,17 @@ name,figure,value
 jade,bench_estimate_interval_cycles,4445
 jade,bench_matrix_cycles,8811
 jade,bench_pivot_turnaround_cycles,3
-jade,cell_area_um2,19100.4
-jade,core_area_um2,28008.5
-jade,die_area_um2,28750.8
+jade,cell_area_um2,18886.8
+jade,core_area_um2,28030.6
+jade,die_area_um2,28773.8
+jade,die_aspect_ratio,1.49981
 jade,excepted_endpoints,11956
 jade,exceptions,17
-jade,hold_slack_ns,0.007744
+jade,hold_slack_ns,0.008883
 jade,max_delays_ns,6.428
 jade,period_ns,0.952
-jade,power_mw,103.74
-jade,setup_slack_ns,0.023758
+jade,power_mw,104.191
+jade,setup_slack_ns,0.021645
 jade,synth_cells,107538
 jade,timed_endpoints,86470
-jade,wire_length_um,689661
+jade,wire_length_um,714748
