@@ -10,9 +10,9 @@ reset, test and time them. What a port or register does is specified in the
 JADE interface, and the JADE block specification covers the inside of the
 block.
 
-Figures name the run that made them. Run ``whole-3`` is the last whole
-sign-off, made on the previous outline, and the pin positions and scan chains
-come from the layout of run ``o1`` on the present one.
+Figures name the run that made them. Run ``whole-4`` is the whole sign-off
+of the present layout (SIGNOFF PASS), and the models' figures come from the
+hand-off views of that same layout.
 
 Outline and placement
 ---------------------
@@ -213,8 +213,8 @@ centres move to x = 7.658 um + k 10.8 um for ``VDD`` and 10.258 um + k 10.8 um
 for ``VSS``, counted from the copy's west edge.
 
 On the sustained workload (testbench run ``test=workload``) in functional mode
-at SS, one copy draws 103.7 mW (run ``whole-3``), about 165 mA at 0.63 V, and
-the four copies about 415 mW. That figure is an estimate. It takes the
+at SS, one copy draws 104.2 mW (run ``whole-4``), about 165 mA at 0.63 V, and
+the four copies about 417 mW. That figure is an estimate. It takes the
 memories' power as the specification states it (4 mW for each input buffer
 and 2 mW for each bank, 24 mW together), and it leaves out glitch power.
 
@@ -228,16 +228,16 @@ share, from its supply down to every point of the block's straps.
 
    * - Rail
      - Limit
-     - Block (run ``whole-3``)
+     - Block (run ``whole-4``)
      - Left for the SoC
    * - ``VDD``
      - 3% (18.9 mV)
-     - 2.19% (13.8 mV, worst at ``u_bank5``)
-     - 0.81% (5.1 mV)
+     - 2.18% (13.7 mV, worst at ``u_bank5``)
+     - 0.82% (5.2 mV)
    * - ``VSS``
      - 3% (18.9 mV)
-     - 2.09% (13.1 mV)
-     - 0.91% (5.8 mV)
+     - 2.07% (13.0 mV)
+     - 0.93% (5.9 mV)
 
 Clocks
 ------
@@ -254,9 +254,9 @@ phase relation between them.
 Each clock has its own tree inside the block, built for SS, and starts at its
 pin. The timing models carry the tree as a shortest and a longest path from
 the pin to the block's clock sinks. The values below are for a 20 ps rising
-edge at the pin, from the hand-off views of the ``whole-3`` layout. Sign-off
-held the registers on port paths within 11.0 ps of their mean arrival on
-``core_clk`` at SS (run ``whole-3``).
+edge at the pin, from the hand-off views of the ``whole-4`` layout. Sign-off
+held the registers on port paths within 8.9 ps of their mean arrival on
+``core_clk`` at SS (run ``whole-4``).
 
 .. list-table::
    :header-rows: 1
@@ -267,20 +267,20 @@ held the registers on port paths within 11.0 ps of their mean arrival on
      - ``fabric_clk`` shortest (ps)
      - ``fabric_clk`` longest (ps)
    * - SS
-     - 165.1
-     - 221.3
-     - 96.6
-     - 105.7
+     - 171.8
+     - 245.5
+     - 96.2
+     - 104.3
    * - TT
-     - 127.4
-     - 167.1
-     - 73.7
-     - 80.3
+     - 131.4
+     - 181.3
+     - 72.5
+     - 79.3
    * - FF
-     - 106.3
-     - 137.4
-     - 60.8
-     - 66.0
+     - 107.9
+     - 146.1
+     - 58.6
+     - 64.9
 
 Resets
 ------
@@ -331,7 +331,7 @@ Clocks.
 
 Each scan flip-flop passes its inverted output to the next one, so a chain of
 odd length returns its input inverted. The lengths below are from the layout
-of run ``o1``. The four flip-flops of the two reset synchronisers are not
+of run ``whole-4``. The four flip-flops of the two reset synchronisers are not
 scanned, because they have an asynchronous reset.
 
 .. list-table::
@@ -404,7 +404,7 @@ the edge at the clock pin. Inputs were driven by
      - 5 ns (half the period)
 
 The models' arcs start at the block's clock pins and include the tree. For
-example, in the views of the ``whole-3`` layout:
+example, in the views of the ``whole-4`` layout:
 
 .. list-table::
    :header-rows: 1
@@ -413,14 +413,14 @@ example, in the views of the ``whole-3`` layout:
      - Setup of ``s_axis_tvalid`` to ``core_clk`` (ps)
      - ``core_clk`` to ``m_axis_tvalid`` (ps)
    * - SS
-     - 248.8
-     - 260.3
+     - 280.1
+     - 224.4
    * - TT
-     - 184.0
-     - 191.7
+     - 202.9
+     - 160.7
    * - FF
-     - 149.2
-     - 154.3
+     - 160.9
+     - 125.6
 
 A copy can be timed at the top in either of two ways.
 
@@ -437,10 +437,10 @@ A copy can be timed at the top in either of two ways.
   must then be applied under each copy's path, and the memories need their
   10% derate, as in the block.
 
-The block leaves +23.8 ps of setup slack at SS and +7.7 ps of hold slack at FF
-beyond its own uncertainties (run ``whole-3``). On this kit, hold inside a
+The block leaves +21.6 ps of setup slack at SS and +8.9 ps of hold slack at FF
+beyond its own uncertainties (run ``whole-4``). On this kit, hold inside a
 block can read 4 to 6 ps worse in flat timing at a top than in the block
-alone, which would leave 1.7 to 3.7 ps.
+alone, which would leave 2.9 to 4.9 ps.
 
 The memories have a typical Liberty view only, which every corner reads with a
 10% derate. Any figure on a path that starts or ends at a memory is therefore
@@ -488,33 +488,30 @@ Known limits and open items
 
    * - Item
      - Figure
-   * - The present outline has not been through sign-off yet. Power, drop,
-       slack and the models' figures above are those of run ``whole-3`` on
-       the previous outline.
-     - previous outline 206.766 x 139.050 um, present 207.738 x 138.510 um
    * - The SoC's share of the static drop is small.
-     - 5.1 mV on ``VDD`` and 5.8 mV on ``VSS`` down to the M9 straps (run
-       ``whole-3``)
+     - 5.2 mV on ``VDD`` and 5.9 mV on ``VSS`` down to the M9 straps (run
+       ``whole-4``)
    * - Hold margin for flat timing at the top is small.
-     - +7.7 ps at FF in the block, 1.7 to 3.7 ps left after a 4 to 6 ps loss
-       (run ``whole-3``)
+     - +8.9 ps at FF in the block, 2.9 to 4.9 ps left after a 4 to 6 ps loss
+       (run ``whole-4``)
    * - The SS model's minimum period for ``core_clk`` comes from the layout
        tool's own extraction, which reads less setup slack than sign-off's.
-     - 949.4 ps against 952 ps (2.6 ps of slack), where sign-off gives
-       +23.8 ps (views of the ``whole-3`` layout)
+     - minimum period 936.1 ps in the SS model; the SS session's own report,
+       with the 30 ps uncertainty, reads -3.8 ps on one engine path, where
+       sign-off gives +21.6 ps (views of the ``whole-4`` layout)
    * - The memories have typical views only, so power, drop and memory paths
        are estimates.
-     - 24 mW of the 103.7 mW is the memories' power as the specification
-       states it (run ``whole-3``)
+     - 24 mW of the 104.2 mW is the memories' power as the specification
+       states it (run ``whole-4``)
    * - Sign-off's DRC deck ran on part of the die, and some rules that stock
        blocks also break were not judged. A full-chip DRC will report these in
        every copy.
      - 59 of 294 windows; 70,765 markers in 14 rules (run ``whole-3``)
    * - There is no LVS deck for ASAP7. Sign-off traced metal and vias to the
        cells' pins instead.
-     - 7 of 7 items (run ``whole-3``)
+     - 7 of 7 items (run ``whole-4``)
    * - Antennas were not judged, and the LEF carries no antenna areas.
-     - sign-off's antenna check did not apply (run ``whole-3``)
+     - sign-off's antenna check did not apply (run ``whole-4``)
    * - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints
        of its own, so at-speed capture has not been timed.
      - only ``func`` and ``shift`` are constrained

@@ -125,13 +125,20 @@ Mutants check
      - 28 of 30 (the same)
      - 18 of 20
      - 17, 27; 92, 99
+   * - ``whole-4``
+     - 28 of 30 (mutant 9 proved equivalent and replaced)
+     - 17 of 20
+     - 17, 27; 92, 99, 109
 
 The RTL did not change between the two runs, yet the control draw did. From
 number 101 on it holds a new mutant (``jade_regs.sv:270``,
 ``report_received`` inverted, caught by ``reset_both``) and the following
 ones moved up by one, so the divider mutant left the draw. We have not found
 why. The rise from 17 to 18 in control comes from that shift and not from the
-new tests. The block testbench, the register bench and the engine bench pass
+new tests. Run ``whole-4``, made after the handshake checker had left
+sign-off's bench, drew the same control mutants as ``whole-3`` again, so the
+checker's bind in sign-off's bench is the likely cause of the shift in
+``mutants-4``. The block testbench, the register bench and the engine bench pass
 on the unchanged RTL (``tests/bench/run.sh``: 8 runs, 30.0 s).
 
 What is open: mutant 17 has no proof, and the proof of 109 still rests on

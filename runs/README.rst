@@ -174,3 +174,91 @@ that decided something.
        equivalence; the final DEF's SHA-256 (530bfa11...) equals that of the
        layout signed off in ``whole-3``, so the sign-off layout rebuilds from
        committed files
+   * - o1
+     - 536c770 (3:2 die)
+     - GDS, sign-off layout groups
+     - +20.1
+     - 0
+     - +7.9
+     - 12 edges, 12 tracks (flow, after repair)
+     - 0
+     - 19,155
+     - ``011-outline-closure.rst``: every layout group passes; global route
+       over capacity round engine 1's register file
+   * - o2
+     - 26932b1 (congestion target 0.95)
+     - GDS, sign-off layout groups
+     - +22.6
+     - 0
+     - +9.9
+     - 1 edge, 1 track (flow, after repair)
+     - 0
+     - 19,185
+     - ``011-outline-closure.rst``; ``010-cell-growth.rst``: 7,933 hold
+       buffers, 5,476 on scan links across clock leaves
+   * - rc-0.92, pins-east
+     - trials on 26932b1
+     - GDS, placement
+     - +52.0 (flow)
+     - 0
+     - 
+     - 2 edges (rc-0.92)
+     - 0
+     - 
+     - ``011-outline-closure.rst``: a lower target gained nothing; result
+       pins in the middle of the east edge did not move the output unit
+   * - o3
+     - 7c791da (scan reorder by clock leaf)
+     - GDS, sign-off layout groups
+     - +21.6
+     - 0
+     - +8.9
+     - 1 edge, 1 track (flow, after repair)
+     - 0
+     - 18,887
+     - ``010-cell-growth.rst``: hold buffers 3,163, utilization 75.7%;
+       ``make check-scan`` and crossings pass
+   * - mutants-4
+     - working tree of 0ed6b3b (tests only)
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``009-mutant-survivors.rst``: 28 of 30, 18 of 20 (draw shifted);
+       99 and 27 caught by the unit benches, 92 proven, 17 and 109 open
+   * - negative-2
+     - layout of o3, 7e9efa2
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``make check-negative``: all 16 own checks fail on their bad input,
+       the die aspect, six bad views and two bad growth inputs included
+   * - whole-4
+     - layout of ad6dafb
+     - GDS, whole sign-off
+     - +21.6
+     - 0
+     - +8.9
+     - 1 edge, 1 track (flow, after repair)
+     - 0
+     - 18,887
+     - ``011-outline-closure.rst``: SIGNOFF PASS, 28 checks, with
+       ``--record``; die 28,774 um2, aspect 1.4998; IR 2.18%, 104.2 mW
+   * - drc-s2 to drc-s6
+     - layout of ad6dafb
+     - DRC group, seeds 2 to 6
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``011-outline-closure.rst``: each passes; with whole-4, 204 of the
+       294 windows drawn
