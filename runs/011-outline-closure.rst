@@ -156,7 +156,12 @@ folder and an empty HOME, rebuilt the block from synthesis, passed every own
 check and the views' check, and its sign-off run passed 28 checks but failed
 ``record`` (run ``clean-1``, 71 minutes), because that commit still held the
 figures of run ``whole-3`` in ``runs/signoff.csv``. Its final DEF has the same
-SHA-256 (393e5e53...) as the main build's. Run
+SHA-256 (393e5e53...) as the main build's. After ``runs/signoff.csv`` was
+committed, ``make signoff`` from a clean clone of commit d1416ad (run
+``clean-2``, 69 minutes) passed every own check (floorplan on the placed and
+the final layout, scan shift, reset from all X, clocks, equivalence, the
+views' check and the 16 negative cases) and ended in SIGNOFF PASS with 29
+checks, ``record`` included. Its figures equal those of ``whole-4``. Run
 ``whole-4`` (``signoff run signoff/jade.toml -j 4 --record``, 60 minutes)
 wrote ``runs/signoff.csv``::
 

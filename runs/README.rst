@@ -262,3 +262,38 @@ that decided something.
      - 
      - ``011-outline-closure.rst``: each passes; with whole-4, 204 of the
        294 windows drawn
+   * - ci-2
+     - fdab285, clean clone, empty HOME
+     - CI (``.ci/run``) to GDS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - passed in 43 minutes, ``make check-negative`` (16 checks, views
+       included) now among its steps; the final DEF's SHA-256 (393e5e53...)
+       equals that of the layout of ``whole-4``
+   * - clean-2
+     - d1416ad, clean clone, empty build folder and HOME
+     - ``make signoff`` from synthesis
+     - +21.6
+     - 0
+     - +8.9
+     - 1 edge, 1 track (flow, after repair)
+     - 0
+     - 18,887
+     - ``011-outline-closure.rst``: SIGNOFF PASS, 29 checks (record
+       included), all own checks and the views' check pass, 69 minutes;
+       figures equal those of ``whole-4``
+   * - release-1
+     - layout of ad6dafb, f2e0d27
+     - ``--release``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - killed by the kernel for lack of memory after 39 minutes, while
+       ``clean-2`` and ``ci-2`` ran beside it; no verdict
