@@ -297,3 +297,14 @@ that decided something.
      - 
      - killed by the kernel for lack of memory after 39 minutes, while
        ``clean-2`` and ``ci-2`` ran beside it; no verdict
+   * - release-2
+     - layout of ad6dafb, 2f4a204
+     - ``--release``, -j 8, alone on the machine
+     - +21.6
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 18,887
+     - SIGNOFF PASS, 29 checks with the release bars and nothing open,
+       39 minutes; the release 1.0 run
