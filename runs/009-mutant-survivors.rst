@@ -65,7 +65,7 @@ Mutant 109 writes the divider's ``forced`` flag in every cycle but the
 prepare cycle. The miter runs the original and the mutated divider on the
 same inputs, from a reset in the first cycle, and requires ``done`` to match
 in every cycle and ``result`` and ``sat`` to match whenever ``done`` is high.
-The environment may not start a division while one is open. Helper
+The environment may not start a division while one is open. Auxiliary
 assertions that all other registers match, and that ``forced`` differs only in
 the first busy cycle, close a 4-step induction. On mutant 8 of ``whole-3``
 (``negative`` stuck at 1 at prepare), which the bench catches, the same setup
