@@ -499,7 +499,12 @@ def check_models(args, netlist, failures, notes):
     notes.append(f"models: inputs that no cell reads, so with no arcs: {' '.join(unread) or 'none'}")
     for path in args.model:
         label = path.rsplit("/", 1)[-1]
-        pins = model_pins(read_liberty(path), path)
+        library = read_liberty(path)
+        pins = model_pins(library, path)
+        supplies = {group.args[0]: group.first("pg_type", "") for cell in library.groups
+                    if cell.kind == "cell" and cell.args == ["jade"] for group in cell.groups if group.kind == "pg_pin"}
+        if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
+            failures.append(f"{label}: supply pins are {supplies or 'missing'}, not VDD primary_power and VSS primary_ground")
         missing = sorted(set(ports) - set(pins))
         extra = sorted(set(pins) - set(ports))
         if missing or extra:

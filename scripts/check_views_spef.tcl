@@ -8,6 +8,20 @@ foreach library $::env(VIEWS_LIBS) {
 }
 read_def $::env(VIEWS_DEF)
 
+# Inputs that no cell reads have no net, and the parasitics name them anyway.
+# The reader's warning about those ports alone is expected.
+set expected [open unconnected.txt w]
+set unconnected {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    lappend unconnected [$port getName]
+    puts $expected "pin '[$port getName]' not found"
+  }
+}
+close $expected
+puts "spef: ports without a net: [lsort $unconnected]"
+
 # The final DEF carries the same nets as the database, so every driven net
 # takes its parasitics from each SPEF. Only outputs left open (full adders'
 # carry outputs and spare ties) have no wire and stay unannotated.

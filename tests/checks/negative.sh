@@ -176,6 +176,13 @@ expect views-extra-module "FAIL netlist: modules besides one jade: \['spare_gate
 expect views-sdc-warning "Warning [0-9]+: views_func.sdc line [0-9]+, port 's_axis_tuser' not found" \
   make --no-print-directory check-views "VIEWS_CHECK_SDC=$work/views_func.sdc build/views/jade_shift.sdc" VIEWS_CHECK_DIR=$work/views_sdc_warning
 
+# views: the parasitics that release 1.0 delivered, with no cut resistance
+make --no-print-directory views-release-1.0 > "$work/views_release_1_0.log" 2>&1 \
+  || { echo "NEGATIVE FAIL: release 1.0's parasitics were not made, see $work/views_release_1_0.log"; exit 1; }
+expect views-slack "FAIL slack ss func setup: -?[0-9.]+ ps, sign-off [0-9.]+ ps" \
+  make --no-print-directory check-views "VIEWS_CHECK_SPEF=$(echo build/views/work/release-1.0/jade_{ss,ff,tt}.spef)" \
+  VIEWS_CHECK_DIR=$work/views_slack
+
 # cell growth: a synthesized netlist whose instance names the layout lacks,
 # so every layout cell is new and none has a known name
 sed -E 's/^( +[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +\\?)/\1renamed_/' build/synth/jade.v > "$work/growth_renamed.v"
