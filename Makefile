@@ -151,7 +151,7 @@ test:
 
 # sign-off of a clean build to GDS, with our own gate-level and clock checks
 SIGNOFF_CORES ?= 4
-signoff: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views check-negative
+signoff: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views check-negative formal
 	signoff run signoff/jade.toml -j $(SIGNOFF_CORES)
 
 signoff-early: place

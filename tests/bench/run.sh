@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench and runs every run of it.
 # usage: tests/bench/run.sh [--simulate] [RUN ...]
+# BENCH_BUILD overrides the build folder (default build/tb).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,7 +9,7 @@ cd "$root"
 
 runs_all=(workload stream ahb reset_core reset_fabric reset_both handshake_fabric handshake_core)
 period_ns=0.952
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 simulator=verilator
 if [[ ${1:-} == --simulate ]]; then
   simulator=simulate

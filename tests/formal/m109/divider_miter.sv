@@ -67,7 +67,7 @@ module divider_miter (
   end
 
   always_comb begin
-    if (start) begin
+    if (start && !first) begin
       assume (!open);
     end
   end

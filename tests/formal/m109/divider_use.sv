@@ -5,12 +5,16 @@ module divider_start_check (
   input logic clk,
   input logic rst_n,
   input logic start,
-  input logic done
+  input logic done,
+  input logic prepare,
+  input logic busy
 );
 
   logic open;
+  logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
+    checking <= 1'b1;
     if (!rst_n) begin
       open <= 1'b0;
     end else if (start) begin
@@ -20,9 +24,16 @@ module divider_start_check (
     end
   end
 
+  // The rule is checked in reset cycles too, because the miter assumes it
+  // in every cycle after the first.
   always_comb begin
-    if (rst_n && start) begin
-      assert (!open);
+    if (checking) begin
+`ifndef RULES_ONLY
+      assert (open == (prepare || busy || done));
+`endif
+      if (start) begin
+        assert (!open);
+      end
     end
   end
 
@@ -30,14 +41,20 @@ endmodule
 
 // the result and the saturation flag are read only when the divider is done
 module divider_read_check (
-  input logic       rst_n,
+  input logic       clk,
   input logic       serial_write,
   input logic [3:0] kind,
   input logic       divider_done
 );
 
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checking <= 1'b1;
+  end
+
   always_comb begin
-    if (rst_n && serial_write && kind != 4'd6) begin
+    if (checking && serial_write && kind != 4'd6) begin
       assert (divider_done);
     end
   end
@@ -45,14 +62,16 @@ module divider_read_check (
 endmodule
 
 bind jade_out_divider divider_start_check u_start_check (
-  .clk   (clk),
-  .rst_n (rst_n),
-  .start (start),
-  .done  (done)
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .start   (start),
+  .done    (done),
+  .prepare (prepare),
+  .busy    (busy)
 );
 
 bind jade_out_core divider_read_check u_read_check (
-  .rst_n        (rst_n),
+  .clk          (clk),
   .serial_write (serial_write),
   .kind         (kind),
   .divider_done (divider_done)
@@ -67,15 +86,7 @@ module out_top (
   input  logic [69:0]   eng_tag,
   input  logic [35:0]   res_data0,
   input  logic [35:0]   res_data1,
-  input  logic          m_axis_tready,
-  output logic [1:0]    res_rd_en,
-  output logic [15:0]   res_addr0,
-  output logic [15:0]   res_addr1,
-  output logic [1:0]    res_release,
-  output logic [63:0]   m_axis_tdata,
-  output logic          m_axis_tvalid,
-  output logic          m_axis_tlast,
-  output logic          ev_result_out
+  input  logic          m_axis_tready
 );
 
   logic first = 1'b1;
@@ -99,17 +110,59 @@ module out_top (
     .eng_done      (eng_done),
     .eng_exp       (eng_exp),
     .eng_tag       (eng_tag),
-    .res_rd_en     (res_rd_en),
-    .res_addr0     (res_addr0),
-    .res_addr1     (res_addr1),
+    .res_rd_en     (),
+    .res_addr0     (),
+    .res_addr1     (),
     .res_data0     (res_data0),
     .res_data1     (res_data1),
-    .res_release   (res_release),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
+    .res_release   (),
+    .m_axis_tdata  (),
+    .m_axis_tvalid (),
+    .m_axis_tlast  (),
     .m_axis_tready (m_axis_tready),
-    .ev_result_out (ev_result_out)
+    .ev_result_out ()
   );
+
+  // Invariants for the induction. The core starts only from the fetch, while
+  // the unit is in FETCH and the core is stopped, and a stopped core has no
+  // serial step open. While it waits, the instruction holds, and exactly the
+  // serial unit of its kind is open.
+  logic       running;
+  logic       loaded;
+  logic       waiting;
+  logic [3:0] kind;
+  logic       divider_open;
+  logic       cordic_open;
+  logic       divide_kind;
+  logic       cordic_kind;
+
+  assign running = u_out.u_core.running;
+  assign loaded = u_out.u_core.loaded;
+  assign waiting = u_out.u_core.waiting;
+  assign kind = u_out.u_core.kind;
+  assign divider_open = u_out.u_core.u_divider.prepare || u_out.u_core.u_divider.busy
+                        || u_out.u_core.u_divider.finish;
+  assign cordic_open = u_out.u_core.u_cordic.prepare || u_out.u_core.u_cordic.busy
+                       || u_out.u_core.u_cordic.finish || u_out.u_core.u_cordic.result_valid;
+  assign divide_kind = kind == 4'd4 || kind == 4'd5;
+  assign cordic_kind = kind == 4'd6 || kind == 4'd7;
+
+  // phase codes: fetch IDLE 0, unit FETCH 0 and RUN 1
+`ifndef RULES_ONLY
+  always_comb begin
+    if (!first) begin
+      assert (u_out.u_fetch.phase == 3'd0 || u_out.phase == 2'd0);
+      assert (u_out.phase == 2'd1 || !running);
+      assert (!waiting || (running && loaded));
+      assert (!waiting || divide_kind || cordic_kind);
+      assert (divider_open == (waiting && divide_kind));
+      assert (cordic_open == (waiting && cordic_kind));
+      assert ($countones({u_out.u_core.u_divider.prepare, u_out.u_core.u_divider.busy,
+                          u_out.u_core.u_divider.finish}) <= 1);
+      assert ($countones({u_out.u_core.u_cordic.prepare, u_out.u_core.u_cordic.busy,
+                          u_out.u_core.u_cordic.finish, u_out.u_core.u_cordic.result_valid}) <= 1);
+    end
+  end
+`endif
 
 endmodule
