@@ -163,6 +163,13 @@ clean:
 # equivalence and views read the final database, so they follow it
 equivalence views: $(STAMPS)/final.done
 
+# power of a sign-off run by unit, written to runs/
+POWER_RUN ?= $(BUILD)/signoff/jade
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) > runs/power-breakdown.rst.new
+	mv runs/power-breakdown.rst.new runs/power-breakdown.rst
+
 # equivalence proofs of surviving mutants
 .PHONY: formal
 formal:
