@@ -27,6 +27,21 @@ if {[info exists ::env(JADE_SDC_OUT)]} {
 # The resets are released through synchronisers inside the block and their
 # assertion is untimed, so the model gives them no arc against any clock.
 if {[info exists ::env(JADE_LIB)]} {
+  # The timer writes no minimum period, so each clock gets the period at
+  # which its worst register-to-register setup slack would be zero, with the
+  # block's uncertainty and derates in it.
+  set periods {}
+  foreach clock [all_clocks] {
+    set paths [find_timing_paths -path_delay max -from [all_registers -clock $clock -clock_pins] \
+      -to [all_registers -clock $clock -data_pins] -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "no register-to-register path on [get_name $clock]"
+    }
+    set period [expr {[get_property $clock period] - [get_property [lindex $paths 0] slack]}]
+    dict set periods [get_name $clock] $period
+    puts [format "minimum period %s %.1f ps" [get_name $clock] $period]
+  }
+
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports {core_rst_n fabric_rst_n}]
   set_clock_latency -source 0 [all_clocks]
@@ -45,6 +60,17 @@ if {[info exists ::env(JADE_LIB)]} {
     incr supplies [regsub "pin\\(\"$net\"\\) \\{\[^\}\]*\\}" $model \
       "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }" model]
     regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $model "\\1  voltage_map($net, $volts);\n" model
+  }
+  dict for {clock period} $periods {
+    set arc [format "      timing() {\n        related_pin : \"%s\";\n        timing_type : minimum_period;\n        rise_constraint(scalar) {\n          values(\"%.5f\");\n        }\n        fall_constraint(scalar) {\n          values(\"%.5f\");\n        }\n      }\n" $clock $period $period]
+    set pin [string first "pin(\"$clock\")" $model]
+    set flag [string first "clock : true;" $model $pin]
+    if {$pin < 0 || $flag < 0} {
+      error "no clock pin $clock in $::env(JADE_LIB)"
+    }
+    set flag_end [string first "\n" $model $flag]
+    set after [expr {[string first "\n" $model [expr {$flag_end + 1}]] + 1}]
+    set model [string cat [string range $model 0 $after-1] $arc [string range $model $after end]]
   }
   if {$supplies != 2} {
     error "the model of $::env(JADE_LIB) has $supplies of the supply pins VDD and VSS"

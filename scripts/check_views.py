@@ -528,6 +528,8 @@ def check_models(args, netlist, failures, notes):
                     failures.append(f"{label}: clock pin {port} is not marked as a clock")
                 if not {"min_clock_tree_path", "max_clock_tree_path"} <= kinds.get("", set()):
                     failures.append(f"{label}: clock pin {port} has no clock tree insertion delay")
+                if "minimum_period" not in kinds.get(port, set()):
+                    failures.append(f"{label}: clock pin {port} has no minimum period")
                 continue
             if port in RESETS or port in STATIC_INPUTS:
                 if pin["arcs"]:

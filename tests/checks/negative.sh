@@ -176,6 +176,21 @@ expect views-extra-module "FAIL netlist: modules besides one jade: \['spare_gate
 expect views-sdc-warning "Warning [0-9]+: views_func.sdc line [0-9]+, port 's_axis_tuser' not found" \
   make --no-print-directory check-views "VIEWS_CHECK_SDC=$work/views_func.sdc build/views/jade_shift.sdc" VIEWS_CHECK_DIR=$work/views_sdc_warning
 
+# views: the slow model without the clocks' minimum period and power pins, as the timer writes it
+mkdir -p "$work/views_period"
+python3 - build/views/jade_ss.lib "$work/views_period/jade_ss.lib" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, periods = re.subn(r"\n      timing\(\) \{\n        related_pin : \"\w+\";\n        timing_type : minimum_period;(?:\n.*?){6}\n      \}", "", text)
+text, supplies = re.subn(r'pg_pin\("(VDD|VSS)"\) \{[^}]*\}', r'pin("\1") {\n      direction : input;\n    }', text)
+if periods != 2 or supplies != 2:
+    sys.exit(f"removed {periods} minimum periods and {supplies} supply pins, expected 2 and 2")
+open(sys.argv[2], "w").write(text)
+PY
+expect views-model-period "FAIL jade_ss.lib: clock pin core_clk has no minimum period" \
+  make --no-print-directory check-views VIEWS_CHECK_SLOW=$work/views_period/jade_ss.lib VIEWS_CHECK_DIR=$work/views_model_period
+
 # views: the parasitics that release 1.0 delivered, with no cut resistance
 make --no-print-directory views-release-1.0 > "$work/views_release_1_0.log" 2>&1 \
   || { echo "NEGATIVE FAIL: release 1.0's parasitics were not made, see $work/views_release_1_0.log"; exit 1; }
