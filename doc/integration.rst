@@ -10,9 +10,9 @@ reset, test and time them. What a port or register does is specified in the
 JADE interface, and the JADE block specification covers the inside of the
 block.
 
-Figures name the run that made them. Run ``whole-4`` is the whole sign-off
-of the present layout (SIGNOFF PASS), and the models' figures come from the
-hand-off views of that same layout.
+Figures name the run that made them. Run ``whole-5`` is the whole sign-off
+of the present layout for release 1.1 (SIGNOFF PASS), and the models' figures
+come from the hand-off views of that same layout.
 
 Outline and placement
 ---------------------
@@ -213,14 +213,57 @@ centres move to x = 7.658 um + k 10.8 um for ``VDD`` and 10.258 um + k 10.8 um
 for ``VSS``, counted from the copy's west edge.
 
 On the sustained workload (testbench run ``test=workload``) in functional mode
-at SS, one copy draws 104.2 mW (run ``whole-4``), about 165 mA at 0.63 V, and
-the four copies about 417 mW. That figure is an estimate. It takes the
-memories' power as the specification states it (4 mW for each input buffer
-and 2 mW for each bank, 24 mW together), and it leaves out glitch power.
+at SS, sign-off's power check gives 104.2 mW for one copy (run ``whole-5``).
+It is made of three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - Standard cells, from the extracted layout and the workload's activity
+     - 16.7
+     - 8.4
+     - 2.9
+     - 28.0
+   * - Memories, from their Liberty views (8 banks 46.3 mW, 2 input buffers 5.9 mW)
+     - 50.9
+     - 0.03
+     - 1.3
+     - 52.2
+   * - Memories, the power that the specification states for the IR drop
+       (4 mW for each input buffer, 2 mW for each bank)
+     - 
+     - 
+     - 
+     - 24.0
+   * - Block
+     - 67.5
+     - 8.5
+     - 4.2
+     - 104.2
+
+Sign-off adds the stated memory power to each memory on top of its Liberty
+power, so the memories count twice, once by each estimate. Of the standard
+cells, the clock tree draws 6.1 mW, engine 0 5.7 mW, the covariance unit
+5.7 mW, engine 1 5.3 mW and the output unit 3.4 mW. ``runs/power-breakdown.rst``
+(``make power-breakdown``, generated from the run's own power report) splits
+every unit into internal, switching and leakage power.
+
+We suggest that the SoC budgets 104.2 mW for each copy, about 165 mA at
+0.63 V, and 417 mW for the four. It is the power at which sign-off judged the
+static drop below, so the grid is shown to carry it. The memories' true power
+is not known, because the kit has placeholder memories with typical views
+only, and this figure covers the larger of the two estimates with room to
+spare. The standard cells' 28.0 mW is the only part taken from the layout
+itself. The figure leaves out glitch power.
 
 The specification allows a static drop of 3% per rail (18.9 mV at 0.63 V),
 and the drops of the block and of the SoC add. Sign-off measured the block's
-own drop with every M9 strap held at the supply. What remains is the SoC's
+own drop at 104.2 mW, with every M9 strap held at the supply. What remains is the SoC's
 share, from its supply down to every point of the block's straps.
 
 .. list-table::
@@ -228,7 +271,7 @@ share, from its supply down to every point of the block's straps.
 
    * - Rail
      - Limit
-     - Block (run ``whole-4``)
+     - Block (run ``whole-5``)
      - Left for the SoC
    * - ``VDD``
      - 3% (18.9 mV)
@@ -253,10 +296,11 @@ phase relation between them.
 
 Each clock has its own tree inside the block, built for SS, and starts at its
 pin. The timing models carry the tree as a shortest and a longest path from
-the pin to the block's clock sinks. The values below are for a 20 ps rising
-edge at the pin, from the hand-off views of the ``whole-4`` layout. Sign-off
-held the registers on port paths within 8.9 ps of their mean arrival on
-``core_clk`` at SS (run ``whole-4``).
+the pin to the block's clock sinks, each a single value for an ideal rising
+edge at the pin. The values below come from the hand-off views of the
+``whole-5`` layout (record 'Hand-off views that agree with sign-off').
+Sign-off held the registers on port paths within 8.9 ps of their mean arrival
+on ``core_clk`` at SS (run ``whole-5``).
 
 .. list-table::
    :header-rows: 1
@@ -267,20 +311,20 @@ held the registers on port paths within 8.9 ps of their mean arrival on
      - ``fabric_clk`` shortest (ps)
      - ``fabric_clk`` longest (ps)
    * - SS
-     - 171.8
-     - 245.5
-     - 96.2
-     - 104.3
+     - 167.8
+     - 241.7
+     - 91.5
+     - 99.5
    * - TT
-     - 131.4
-     - 181.3
-     - 72.5
-     - 79.3
+     - 128.5
+     - 178.6
+     - 68.5
+     - 75.8
    * - FF
-     - 107.9
-     - 146.1
-     - 58.6
-     - 64.9
+     - 105.6
+     - 144.1
+     - 55.5
+     - 62.2
 
 Resets
 ------
@@ -331,7 +375,7 @@ Clocks.
 
 Each scan flip-flop passes its inverted output to the next one, so a chain of
 odd length returns its input inverted. The lengths below are from the layout
-of run ``whole-4``. The four flip-flops of the two reset synchronisers are not
+of run ``whole-5``. The four flip-flops of the two reset synchronisers are not
 scanned, because they have an asynchronous reset.
 
 .. list-table::
@@ -360,10 +404,13 @@ Timing models
 -------------
 
 ``make views`` writes a Liberty model for each of three corners, ``ss``
-(0.63 V, 100 C), ``ff`` and ``tt``. Each is made in a layout session of its own
-from the final database and its extracted parasitics, because with several
-corners loaded the fast model would take the slow clock-to-output and hide
-hold misses at the top. The functional constraints given to these sessions have no
+(0.63 V, 100 C), ``ff`` and ``tt``. The parasitics are extracted as sign-off
+extracts them, and the models are written by the same timer that sign-off
+uses, so timing the delivered SPEF gives sign-off's worst slack in every
+corner and mode (``make check-views`` holds all twelve figures within 2 ps;
+they agree to 0.1 ps). Each model is made in a session of its own, because
+with several corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the top. The functional constraints given to these sessions have no
 ``set_driving_cell``, because the model would otherwise count the clock port's
 driver into every arc, and hold at the top would look about 25 ps better than
 it is. SS and FF are the sign-off corners (setup at SS, hold at FF and SS). TT
@@ -403,8 +450,11 @@ the edge at the clock pin. Inputs were driven by
      - both
      - 5 ns (half the period)
 
-The models' arcs start at the block's clock pins and include the tree. For
-example, in the views of the ``whole-4`` layout:
+The models' arcs start at the block's clock pins and include the tree. Each
+clock pin also carries a minimum period, the period at which the clock's worst
+register-to-register setup slack inside the block would be zero, with the
+block's uncertainty and derates included. For example, in the views of the
+``whole-5`` layout:
 
 .. list-table::
    :header-rows: 1
@@ -412,15 +462,23 @@ example, in the views of the ``whole-4`` layout:
    * - Corner
      - Setup of ``s_axis_tvalid`` to ``core_clk`` (ps)
      - ``core_clk`` to ``m_axis_tvalid`` (ps)
+     - Minimum period, ``core_clk`` (ps)
+     - Minimum period, ``fabric_clk`` (ps)
    * - SS
-     - 280.1
-     - 224.4
+     - 254.6
+     - 228.3
+     - 930.3
+     - 1,137.0
    * - TT
-     - 202.9
-     - 160.7
+     - 184.0
+     - 163.9
+     - 682.1
+     - 827.4
    * - FF
-     - 160.9
-     - 125.6
+     - 145.8
+     - 128.5
+     - 552.5
+     - 658.7
 
 A copy can be timed at the top in either of two ways.
 
@@ -438,7 +496,7 @@ A copy can be timed at the top in either of two ways.
   10% derate, as in the block.
 
 The block leaves +21.6 ps of setup slack at SS and +8.9 ps of hold slack at FF
-beyond its own uncertainties (run ``whole-4``). On this kit, hold inside a
+beyond its own uncertainties (run ``whole-5``). On this kit, hold inside a
 block can read 4 to 6 ps worse in flat timing at a top than in the block
 alone, which would leave 2.9 to 4.9 ps.
 
@@ -490,28 +548,26 @@ Known limits and open items
      - Figure
    * - The SoC's share of the static drop is small.
      - 5.2 mV on ``VDD`` and 5.9 mV on ``VSS`` down to the M9 straps (run
-       ``whole-4``)
+       ``whole-5``)
    * - Hold margin for flat timing at the top is small.
      - +8.9 ps at FF in the block, 2.9 to 4.9 ps left after a 4 to 6 ps loss
-       (run ``whole-4``)
-   * - The SS model's minimum period for ``core_clk`` comes from the layout
-       tool's own extraction, which reads less setup slack than sign-off's.
-     - minimum period 936.1 ps in the SS model; the SS session's own report,
-       with the 30 ps uncertainty, reads -3.8 ps on one engine path, where
-       sign-off gives +21.6 ps (views of the ``whole-4`` layout)
+       (run ``whole-5``)
    * - The memories have typical views only, so power, drop and memory paths
        are estimates.
-     - 24 mW of the 104.2 mW is the memories' power as the specification
-       states it (run ``whole-4``)
-   * - Sign-off's DRC deck ran on part of the die, and some rules that stock
-       blocks also break were not judged. A full-chip DRC will report these in
-       every copy.
-     - 59 of 294 windows; 70,765 markers in 14 rules (run ``whole-3``)
+     - of the 104.2 mW, 52.2 mW is the memories' Liberty power and 24.0 mW
+       the memory power that the specification states; sign-off counts both
+       (run ``whole-5``)
+   * - Sign-off's DRC deck judged every window of the die, but 14 rules that
+       stock blocks of the kit also break are counted and not judged. A
+       full-chip DRC will report these in every copy.
+     - 294 of 294 windows clean over runs ``whole-5`` and ``drc-s2`` to
+       ``drc-s98`` (record 'DRC over the whole die'); 70,145 to 75,786
+       markers in those 14 rules in each run of 59 windows
    * - There is no LVS deck for ASAP7. Sign-off traced metal and vias to the
        cells' pins instead.
-     - 7 of 7 items (run ``whole-4``)
+     - 7 of 7 items (run ``whole-5``)
    * - Antennas were not judged, and the LEF carries no antenna areas.
-     - sign-off's antenna check did not apply (run ``whole-4``)
+     - sign-off's antenna check did not apply (run ``whole-5``)
    * - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints
        of its own, so at-speed capture has not been timed.
      - only ``func`` and ``shift`` are constrained
