@@ -308,3 +308,62 @@ that decided something.
      - 18,887
      - SIGNOFF PASS, 29 checks with the release bars and nothing open,
        39 minutes; the release 1.0 run
+   * - views-1.1
+     - layout of ad6dafb, dc50698 and 432e910
+     - hand-off views and ``make check-views``
+     - +21.6
+     - 
+     - +8.9
+     - 
+     - 
+     - 
+     - ``012-views-agree.rst``: parasitics and models in sign-off's
+       extraction and timer; all twelve worst slacks equal sign-off's to
+       0.1 ps; release 1.0's parasitics give +16.5 ps and fail the check
+   * - formal-2
+     - 0b6e688
+     - ``make formal``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``013-mutants-decided.rst``: 11 steps pass in 53 s; mutants 17 and 109
+       proven equivalent; 27 and 99 not visible at the ports
+   * - drc-s109023 to drc-s98
+     - layout of ad6dafb
+     - DRC group, ten further seeds
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``014-drc-whole-die.rst``: each passes; with whole-4 and seeds 2 to 6,
+       all 294 windows judged
+   * - negative-3
+     - 432e910
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``make check-negative``: all 18 own checks fail on their bad input,
+       the views' slack against sign-off and the models' minimum period
+       included, 11 minutes
+   * - whole-5
+     - layout of ad6dafb, 61a9c8a
+     - GDS, whole sign-off, -j 8
+     - +21.6
+     - 0
+     - +8.9
+     - 1 edge, 1 track (flow, after repair)
+     - 0
+     - 18,887
+     - SIGNOFF PASS, 28 checks, with ``--record``, 32 minutes; every figure
+       of ``runs/signoff.csv`` unchanged from ``whole-4``; mutants 28 of 30,
+       17 of 20 in control, the same five survivors; its DRC draw is
+       ``whole-4``'s 59 windows; the release 1.1 record run
