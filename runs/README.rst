@@ -367,3 +367,53 @@ that decided something.
        of ``runs/signoff.csv`` unchanged from ``whole-4``; mutants 28 of 30,
        17 of 20 in control, the same five survivors; its DRC draw is
        ``whole-4``'s 59 windows; the release 1.1 record run
+   * - release-3
+     - layout of ad6dafb, 61a9c8a
+     - ``--release``, -j 8
+     - +21.6
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 18,887
+     - SIGNOFF PASS, 29 checks with the release bars and nothing open,
+       32 minutes; the release 1.1 run
+   * - ci-3
+     - 61a9c8a, clean clone, empty HOME
+     - CI (``.ci/run``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tests, sign-off's function groups, the flow to GDS, the floorplan
+       checks, ``make check-negative`` (18 checks) and ``make formal`` passed
+       in 53 minutes; then stopped by our memory guard while
+       ``release-3`` ran beside it, in sign-off's layout groups (killed,
+       no verdict); those last steps were run again as ``ci-3-tail``
+   * - ci-3-tail
+     - 61a9c8a, the clone of ``ci-3``, empty HOME
+     - the rest of ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sign-off's early run and layout groups (8 passed) and the
+       equivalence check passed in 23 minutes; the clone's final DEF has
+       the release layout's SHA-256 (393e5e53...)
+   * - clean-3
+     - f2735ed, clean clone, empty build folder and HOME
+     - ``make signoff`` from synthesis
+     - +21.6
+     - 0
+     - +8.9
+     - 1 edge, 1 track (flow, after repair)
+     - 0
+     - 18,887
+     - SIGNOFF PASS, 28 checks (lock not applicable in the clone, record
+       passed), every own check passed (views' slack, 18 negative cases,
+       proofs), 89 minutes; figures equal those of ``whole-5``, final DEF
+       SHA-256 393e5e53...
