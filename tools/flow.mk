@@ -22,7 +22,7 @@ LAYOUT_OPTIONS := POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl)
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/jade/base
 FLOW_MAKE = JADE_BUILD=$(abspath $(BUILD)) timeout $(STAGE_TIME_LIMIT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) $(LAYOUT_OPTIONS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -39,7 +39,7 @@ endef
 # scripts on a saved database
 LAYOUT_SCRIPT = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit
 FLOW_SCRIPT = JADE_BUILD=$(abspath $(BUILD)) timeout $(STAGE_TIME_LIMIT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) $(LAYOUT_OPTIONS) run RUN_SCRIPT=$(abspath $(1))
 
 # pictures
