@@ -1,13 +1,37 @@
 # JADE block build
 
-BUILD := build
 NUM_ENGINES ?= 2
+
+# Levels: jade, the released block at 1.05 GHz, and jade_1100, its 1.1 GHz
+# speed grade in the same die and pins. LEVEL selects one; each builds in a
+# folder of its own, and the grade's build applies its RTL patches, if any,
+# to a copy of rtl/.
+LEVEL ?= jade
+LEVELS := jade jade_1100
+ifeq ($(LEVEL),jade)
+BUILD := build
+DESIGN_FILE := design.json
 FUNC_SDC := constraints/jade_func.sdc
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
+LEVEL_INPUTS :=
+else ifeq ($(LEVEL),jade_1100)
+BUILD := build/jade_1100
+DESIGN_FILE := designs/jade_1100.json
+FUNC_SDC := constraints/jade_1100_func.sdc
+FLOW_CONFIG := flow/jade_1100/config.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/jade_1100/config.mk
+LEVEL_INPUTS := flow/pins_from_list.tcl flow/jade_1100/pins.tcl
+else
+$(error LEVEL is jade or jade_1100, not $(LEVEL))
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+LEVEL_SUFFIX := $(if $(filter jade,$(LEVEL)),,-$(LEVEL))
 SYNTH_DIR := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 
 # The RTL file list is design.json's "files", or every rtl/*.sv until it exists.
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -30,9 +54,9 @@ $(STAMPS)/$(1).sum: FORCE | $(4)
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) flow/config.mk tools/flow.mk flow/layer_rc.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) $(FLOW_CONFIG_FILES) tools/flow.mk flow/layer_rc.tcl \
   flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl $(LEVEL_INPUTS)
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := tools/route_repair.tcl
 
@@ -149,13 +173,28 @@ placement-picture: $(STAMPS)/final.done
 test:
 	bash tests/run_all.sh
 
-# sign-off of a clean build to GDS, with our own gate-level and clock checks
+# sign-off of a clean build to GDS, with our own gate-level and clock checks,
+# for every level in turn (SIGNOFF_LEVELS picks some). The grade's frozen
+# pins are held to jade's final DEF, so jade's layout is built first. Each
+# own check was seen to fail on a bad input made from jade's build
+# (check-negative), and runs unchanged on the grade.
 SIGNOFF_CORES ?= 4
-signoff: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views check-negative formal
-	signoff run signoff/jade.toml -j $(SIGNOFF_CORES)
+SIGNOFF_LEVELS ?= $(LEVELS)
+LEVEL_CHECKS_jade := check-negative
+LEVEL_CHECKS_jade_1100 := released-layout
+.PHONY: signoff signoff-level released-layout
+signoff:
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || exit 1; done
+
+signoff-level: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views \
+  formal $(LEVEL_CHECKS_$(LEVEL))
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+released-layout:
+	$(MAKE) --no-print-directory LEVEL=jade final
 
 signoff-early: place
-	signoff run signoff/jade.toml --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(STAMPS)
@@ -164,11 +203,12 @@ clean:
 equivalence views: $(STAMPS)/final.done
 
 # power of a sign-off run by unit, written to runs/
-POWER_RUN ?= $(BUILD)/signoff/jade
+POWER_RUN ?= build/signoff/$(LEVEL)
+POWER_BREAKDOWN := runs/power-breakdown$(LEVEL_SUFFIX).rst
 .PHONY: power-breakdown
 power-breakdown:
-	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) > runs/power-breakdown.rst.new
-	mv runs/power-breakdown.rst.new runs/power-breakdown.rst
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) > $(POWER_BREAKDOWN).new
+	mv $(POWER_BREAKDOWN).new $(POWER_BREAKDOWN)
 
 # equivalence proofs of surviving mutants
 .PHONY: formal

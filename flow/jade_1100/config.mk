@@ -1,0 +1,16 @@
+# Layout settings of the 1.1 GHz grade jade_1100
+#
+# The grade is the level jade with core_clk at 909 ps: the same die, core,
+# macros, grid and pins, so it takes jade's settings and changes only what
+# the new period asks for.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))/../config.mk
+
+# functional constraints at 909 ps
+export SDC_FILE = $(JADE_ROOT)/constraints/jade_1100_func.sdc
+export JADE_SDC = $(SDC_FILE)
+
+# Every pin is placed where jade's final DEF has it, so that the grade's
+# abstract fits the SoC's slot for the block.
+export PRE_IO_PLACEMENT_TCL = $(JADE_FLOW)/pins_from_list.tcl
+export JADE_PIN_LIST = $(JADE_FLOW)/jade_1100/pins.tcl
