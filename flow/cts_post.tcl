@@ -38,6 +38,12 @@ dict for {inst_name pins} $macro_pins {
     set feed [[$leaf_buffer findITerm A] getNet]
     set master [$leaf_buffer getMaster]
   }
+
+  # A bank's two clock pins load a leaf-sized buffer into a slow edge (161 ps
+  # from a BUFx4f), so JADE_MACRO_CLOCK_BUFFER may name a stronger cell.
+  if {[info exists ::env(JADE_MACRO_CLOCK_BUFFER)] && $::env(JADE_MACRO_CLOCK_BUFFER) ne ""} {
+    set master [$db findMaster $::env(JADE_MACRO_CLOCK_BUFFER)]
+  }
   # The buffer and its net get different names, because a netlist reader
   # refuses a cell and a wire of one name.
   set name [regsub -all {[^A-Za-z0-9]} $inst_name _]

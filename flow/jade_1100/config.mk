@@ -14,3 +14,8 @@ export JADE_SDC = $(SDC_FILE)
 # abstract fits the SoC's slot for the block.
 export PRE_IO_PLACEMENT_TCL = $(JADE_FLOW)/pins_from_list.tcl
 export JADE_PIN_LIST = $(JADE_FLOW)/jade_1100/pins.tcl
+
+# clock tree
+# Each memory's clock buffer is a BUFx12f, which drives a bank's two clock
+# pins with a sharp edge and brings them nearer the registers' arrival.
+export JADE_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
