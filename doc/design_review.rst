@@ -190,3 +190,78 @@ Second review
        enable is not simulated, because the project has no pattern
        generator; the gate's test pin is tied to ``scan_en`` in
        ``jade_clock_gate``'s callers.
+
+Speed grade 1.1 GHz
+-------------------
+
+The plan's section on the 1.1 GHz grade and the grade's limits were read once
+more against the budgets and at mode changes. Where the run that covers a row
+has not been made yet, the row says "run: pending".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A bound of 4,231 ns on the estimate interval allows 4,654 cycles at
+       0.909 ns. Splitting each angle stage over two cycles adds 396 cycles a
+       matrix (9,207 a matrix, about 4,643 an estimate, 4,220 ns) and passes
+       every goal.
+     - serious
+     - The grade's limits bound the interval at 4,041 ns and the matrix at
+       8,010 ns, the cycle counts of ``jade`` (4,445 and 8,811) at 0.909 ns.
+     - Sign-off's goals ``estimate_interval_ns`` (at most 4,041) and
+       ``matrix_ns`` (at most 8,010) on the grade's ``test=workload`` run
+       (run: pending, TBD-grade-record).
+   * - R16
+     - The die goals accepted any 3:2 die up to 28,780 um2 (3,846 sites by 513
+       rows passes), and the pin script fixed only edge regions, so moving the
+       output unit east would move the result pins and the LEF would no longer
+       fit the SoC's slot.
+     - serious
+     - Goals on the die's width and height. Every pin is placed from
+       ``jade``'s final DEF by ``scripts/pins_from_def.py`` into
+       ``flow/jade_1100/pins.tcl``, and the ``[frozen]`` table of
+       ``signoff/jade_1100.toml`` holds pins, pin order and outline to that
+       DEF.
+     - Sign-off's frozen and goals checks on the grade (run: pending).
+   * - R17
+     - The reset lengths were derived at 0.952 ns only. From a random start
+       the core reset must cover 4 Tc + 3 Tf = 11.14 ns before the first
+       launch, and 10 cycles at 0.909 ns give (10 + 2) x 0.909 = 10.91 ns. The
+       event-loss bound grows from 31 to 32 core cycles, and the block
+       testbench applies 10 cycles.
+     - serious
+     - The specification derives the grade's lengths (core reset 11 core
+       cycles, fabric reset 11 fabric cycles, event loss 32 core cycles). The
+       block testbench's 10-cycle pulse is a listed limit of the grade.
+     - Register block unit bench with ``+grade=jade_1100``
+       (``bash tests/regs/run.sh``, runs ``jade_1100_seed1`` to
+       ``jade_1100_seed4`` and ``jade_1100_random_start``, least launch margin
+       0.683 ns). At 10 cycles (``bash tests/regs/run.sh short_core_reset``)
+       it fails on 37 of 169 launches per run, least margin -0.226 ns.
+   * - R18
+     - About 76 mW of the 104.2 mW of run ``whole-5`` scales with the clock,
+       so the grade draws at least 107.8 mW and the SoC's four-copy figure of
+       417 mW no longer holds. Sign-off runs the power analysis at the design
+       file's period, so a design file at 0.952 ns fails the power check.
+     - serious
+     - The grade's own design file (``designs/jade_1100.json``, 0.909 ns),
+       and the grade's power breakdown and drop in the integration notes. The
+       3% drop is still judged in the block.
+     - Sign-off's power and ir checks on the grade, and the power breakdown
+       from its run (run: pending).
+   * - R19
+     - Lever 5 of the plan edits ``rtl/``, from which ``jade`` also builds, so
+       its signed-off DEF would no longer rebuild.
+     - serious
+     - An RTL change for the grade alone is a patch that the grade's build
+       applies to a copy.
+     - The grade's RTL patches, if any, applied to a copy by the grade's
+       build; ``jade``'s final DEF SHA-256 after the grade's work, in the
+       clean ``make signoff`` of release 1.2 (run: pending).

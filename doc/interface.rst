@@ -421,3 +421,31 @@ Where requests meet
      - ``MATRIX_CYCLES`` takes the count of the higher-numbered engine.
    * - Events of one kind in consecutive core cycles
      - Each is counted. The count held between two report words never wraps.
+
+Speed grade 1.1 GHz
+-------------------
+
+The 1.1 GHz grade of the block (level ``jade_1100``) runs ``core_clk`` at
+1.1 GHz (0.909 ns). Its ports, pin positions, register map, stream formats,
+cycle counts and behaviour are those given above, and ``fabric_clk`` stays at
+400 MHz. The minimum core reset and the bound on events lost at a core reset
+are set in time, so they change with the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - In the other clock
+   * - ``core_rst_n``
+     - 11 core cycles (10.0 ns)
+     - 4 fabric cycles
+   * - ``fabric_rst_n``
+     - 11 fabric cycles (27.5 ns)
+     - 31 core cycles
+
+An event that comes at least 32 core cycles before ``core_rst_n`` falls is
+counted exactly once, and a later one is counted once or not at all, never
+twice. The Resets page of the specification derives these figures at 0.909 ns
+(subsection 'Minimum lengths at 1.1 GHz'). Note that a reset source that
+counts the 10 core cycles of the 1.05 GHz grade is too short for this one.

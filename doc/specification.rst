@@ -12,7 +12,8 @@ an angle, a delay and a power for every path.
 The block is one flat ASAP7 hard macro clocked at 1.05 GHz, with about 85,000
 cells and ten SRAMs. The base-station SoC places four copies, one per sector
 group. Every target holds at the SS corner (0.63 V, 100 C) with 5% on-chip
-variation, and hold is also met at FF.
+variation, and hold is also met at FF. A faster grade of the same block runs
+at 1.1 GHz (section 'Speed grade 1.1 GHz').
 
 This page gives the block as a whole: its units, formats, internal interfaces,
 clocks and resets, floorplan and budgets. Each unit's own section follows it.
@@ -402,6 +403,86 @@ arrival on this kit. The macros' clock pins are taken off before the tree is
 built and hung afterwards on a buffer of their own, fed from the net above
 their nearest register leaf, which keeps the leaf slew at the registers under
 60 ps.
+
+Speed grade 1.1 GHz
+-------------------
+
+The SoC also takes a faster bin of the block. The level ``jade_1100`` is the
+block of the level ``jade`` closed with ``core_clk`` at 0.909 ns (1.1 GHz), in
+the same outline and with the same pins, so either grade fits the SoC's slot
+for the block. Release 1.2 carries both levels, each built in its own build
+folder and judged against its own limits.
+
+Only what depends on the core period in time changes. The power, the minimum
+core reset and the bound on events lost at a core reset follow from the
+period, and the estimate interval and the matrix time are bounded in
+nanoseconds as well as in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jade``
+     - ``jade_1100``
+   * - ``core_clk`` in functional mode
+     - 0.952 ns (1.05 GHz)
+     - 0.909 ns (1.1 GHz)
+   * - Estimate interval, sustained
+     - at most 5,600 cycles
+     - at most 5,600 cycles and 4,041 ns
+   * - Engine time per matrix
+     - at most 11,000 cycles
+     - at most 11,000 cycles and 8,010 ns
+   * - Minimum ``core_rst_n``
+     - 10 core cycles (9.5 ns)
+     - 11 core cycles (10.0 ns)
+   * - Event-loss bound at a core reset
+     - 31 core cycles
+     - 32 core cycles
+   * - Power at SS
+     - 104.2 mW (run ``whole-5``)
+     - the grade's own, from its sign-off run
+
+Everything else is that of ``jade``. The RTL, the memories, the two engines
+and the function are the same, and so are the cycle counts measured in the
+testbench run ``test=workload``: 4,445 cycles per estimate, 8,811 per matrix
+and a pivot turnaround of 3. At 0.909 ns that is 4,040.5 ns per estimate and
+8,009.2 ns per matrix, and the grade's limits bound the two at 4,041 ns and
+8,010 ns. A design that spent more cycles to close the faster clock would
+therefore fail the grade, even inside 5,600 and 11,000 cycles.
+
+``fabric_clk`` stays at 2.5 ns, scan shift at 10 ns on both clocks, and the
+uncertainties at 30 ps and 75 ps for setup and 8 ps for hold. The port budgets
+stay as absolute times, because the SoC's logic outside the block does not get
+faster: 430 ps each way on the channel-estimate stream, 380 ps on the result
+stream and 1.25 ns on AHB-Lite and ``irq``. The die stays 207.738 x 138.510 um,
+and every pin keeps its name, layer and position. The pins are placed from
+``jade``'s final DEF (``scripts/pins_from_def.py`` writes
+``flow/jade_1100/pins.tcl``), and the grade's sign-off configuration holds
+pins, pin order and outline to that DEF. SLVT stays at most 32% of cells, the
+static IR drop at most 3% per rail at SS, signals on M1 to M7 and power on M8
+and M9. The corners are those of ``jade``.
+
+The grade's power is its own. About 76 mW of the 104.2 mW of run ``whole-5``
+scales with the clock, so the grade draws about 108 mW, and more as its SLVT
+share grows (block plan, section 'Speed grade 1.1 GHz'). The IR drop is held
+to 3% at that power. The grade's design file carries the 0.909 ns clock,
+because sign-off runs the testbench and the power analysis at the design
+file's period. The figures of the grade's layout (slack, power, IR drop and
+SLVT share) are given in the README, section 'Release 1.2', with the runs that
+produced them.
+
+An RTL change for the grade alone is a patch that the grade's build applies to
+a copy, as for an ECO, so that ``jade`` still builds from ``rtl/`` and its
+layout still rebuilds bit for bit.
+
+The reset lengths are derived in time, so the Resets section derives them
+again at 0.909 ns (subsection 'Minimum lengths at 1.1 GHz'). The core reset
+grows to 11 core cycles and the fabric reset stays at 11 fabric cycles. Both
+grades run the same block testbench, unchanged, and it applies the 10-cycle
+core reset of ``jade``, which at 0.909 ns is one cycle short of the grade's
+minimum. This is a limit of the grade. The grade's reset lengths are exercised
+by the register block's unit bench.
 
 .. include:: spec/input.rst
 

@@ -116,3 +116,58 @@ both together at exactly these lengths, at a random phase in each of the twelve
 fabric cycles after a transfer starts. With the fabric reset cut to 5 cycles
 or the core reset cut to 2, it fails on most seeds. That bench cannot show metastability, so
 the third synchroniser edge in each figure is covered by this derivation only.
+
+Minimum lengths at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade (level ``jade_1100``) runs ``core_clk`` at Tc = 0.909 ns, and
+Tf stays 2.5 ns. The same three cases set the core reset.
+
+1. (L + 2) Tc must reach Tc + 3 Tf, which gives L of 7.3.
+2. From a random start the acknowledge path settles Tc + 3 Tf + 3 Tc =
+   11.14 ns after the assertion, and (L + 2) x 0.909 ns must reach it, which
+   gives L of 10.3. Ten cycles would reach only 10.91 ns.
+3. (L + 1) Tc must cover 2 Tf, so L must be 4.5.
+
+The core reset of the grade is therefore at least 11 core cycles (10.0 ns), one
+more than at 1.05 GHz. For the fabric reset the report handshake's chain is
+9 Tf + 7 Tc = 28.9 ns, which (L + 1) Tf covers with L of 10.5, so the fabric
+reset stays at 11 fabric cycles (27.5 ns). The same chain bounds the loss at a
+core reset at 32 core cycles, one more than at 1.05 GHz. With one more fabric
+cycle for the counter it also bounds the time from an event to its register,
+31.4 ns or 34.5 core cycles, so the 35 core cycles of the register map still
+hold.
+
+The register block's unit bench runs every test again with ``+grade=jade_1100``:
+the core clock at 0.909 ns, the core reset for 11 core cycles and the fabric
+reset for 11 fabric cycles. At both grades it also requires that every burst of
+events that ended at least the loss bound (31 or 32 core cycles) before a core
+reset is counted. The bench's behavioural checks cannot tell 10 cycles from 11,
+because the simulation has no metastability. They pass at 0.909 ns with a core
+reset as short as 3 cycles and fail at 2 (``+core_reset_cycles=3`` and ``2``,
+on seed 1 and on seed 5 from a random start). So the bench also times the
+first report launch after every core reset, the power-up included, against
+case 2. The launch must come at least 4 Tc + 3 Tf after the reset was
+asserted. These are the results of ``bash tests/regs/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Core reset
+     - First launches checked per run
+     - Least margin
+   * - ``seed1`` to ``seed4``, ``random_start``
+     - 10 cycles of 0.952 ns
+     - 169
+     - 0.116 ns
+   * - ``jade_1100_seed1`` to ``jade_1100_seed4``, ``jade_1100_random_start``
+     - 11 cycles of 0.909 ns
+     - 169
+     - 0.683 ns
+
+With the grade's core reset cut to 10 cycles (``bash tests/regs/run.sh
+short_core_reset``) the check fails on 37 of the 169 launches in each of its
+two runs, with least margins of -0.224 ns and -0.226 ns, and every other check
+still passes. In ``jade_1100_short_core_reset_seed1`` the first failure is the
+launch after power-up, 11.123 ns after the assertion against 11.136 ns.

@@ -99,6 +99,10 @@ expect clocks-slew-limit "ERROR slew .* over 20.0 ps" make --no-print-directory 
 expect read-ports-missing "ERROR read port engine 0 R5: no registers named no_such_register" \
   env JADE_READ_PORTS="R0 read_data0 R5 no_such_register" make --no-print-directory report-timing REPORT_STAGE=4_cts
 
+# register block bench: the grade's core reset one cycle short at 0.909 ns
+expect regs-short-core-reset "report launched .* before the acknowledge settles" \
+  bash tests/regs/run.sh short_core_reset
+
 # hand-off views: check-views pointed at one bad view, with its logs kept apart
 for file in build/views/jade.lef build/views/jade_ss.lib build/views/jade.v build/views/jade_func.sdc; do
   [[ -s $file ]] || { echo "NEGATIVE FAIL: $file is missing; run make views first"; exit 1; }

@@ -3,12 +3,37 @@
 // Unit bench of the register block, both clocks and both reset synchronisers
 module tb_regs;
 
-  localparam real CORE_PERIOD   = 0.952;
   localparam real FABRIC_PERIOD = 2.5;
 
-  // minimum reset lengths, in cycles of the reset's own clock
-  localparam int CORE_RESET_CYCLES   = 10;
+  // minimum fabric reset, in fabric cycles, for both grades
   localparam int FABRIC_RESET_CYCLES = 11;
+
+  // grade: jade at 1.05 GHz, or jade_1100 at 1.1 GHz with +grade=jade_1100
+  function automatic bit grade_1100();
+    string grade;
+    if (!$value$plusargs("grade=%s", grade)) begin
+      return 1'b0;
+    end
+    if (grade != "jade" && grade != "jade_1100") begin
+      $fatal(1, "unknown grade %s", grade);
+    end
+    return grade == "jade_1100";
+  endfunction
+
+  // +core_reset_cycles=N replaces the grade's minimum, to show that a
+  // shorter reset fails
+  function automatic int core_reset_length();
+    int cycles;
+    if ($value$plusargs("core_reset_cycles=%d", cycles)) begin
+      return cycles;
+    end
+    return grade_1100() ? 11 : 10;
+  endfunction
+
+  // core period, minimum core reset and event-loss bound of the grade
+  real core_period = grade_1100() ? 0.909 : 0.952;
+  int  core_reset_cycles = core_reset_length();
+  int  event_loss_cycles = grade_1100() ? 32 : 31;
 
   // configuration delivery, from a write's data phase to a clear STATUS
   localparam int DELIVERY_CYCLES = 20;
@@ -41,9 +66,9 @@ module tb_regs;
   real  fabric_phase;
 
   initial begin
-    core_phase = $urandom_range(0, 951) / 1000.0;
+    core_phase = $urandom_range(0, int'(core_period * 1000.0) - 1) / 1000.0;
     #(core_phase);
-    forever #(CORE_PERIOD / 2) core_clk = !core_clk;
+    forever #(core_period / 2) core_clk = !core_clk;
   end
 
   initial begin
@@ -313,11 +338,12 @@ module tb_regs;
     sent_results_out += count;
   endtask
 
-  task automatic send_frames_in_burst(int count);
+  task automatic send_frames_in_burst(int count, output realtime last_event);
     @(posedge core_clk);
     #0.1;
     ev_frame_in = 1'b1;
     repeat (count) @(posedge core_clk);
+    last_event = $realtime;
     #0.1;
     ev_frame_in = 1'b0;
     sent_frames_in += count;
@@ -339,7 +365,7 @@ module tb_regs;
     fork
       if (core) begin
         core_rst_n = 1'b0;
-        #(core_cycles * CORE_PERIOD);
+        #(core_cycles * core_period);
         core_rst_n = 1'b1;
       end
       if (fabric) begin
@@ -349,6 +375,39 @@ module tb_regs;
       end
     join
   endtask
+
+  // The first report launch after a core reset must wait until a stale
+  // acknowledge from a random start has passed the acknowledge synchroniser.
+  // The simulation has no metastability, so we check the worst case of the
+  // reset derivation, 4 core plus 3 fabric periods from the assertion, rather
+  // than what the synchronisers do here.
+  realtime core_reset_asserted = 0.0;
+  bit      launch_pending = 1'b1;
+  int      launches_checked = 0;
+  real     least_settle_margin = 1.0e6;
+
+  always @(negedge core_rst_n) begin
+    core_reset_asserted = $realtime;
+    launch_pending = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    real settle;
+    real margin;
+    if (launch_pending && u_dut.u_report_handshake.launch === 1'b1) begin
+      launch_pending = 1'b0;
+      launches_checked++;
+      settle = 4 * core_period + 3 * FABRIC_PERIOD;
+      margin = $realtime - core_reset_asserted - settle;
+      if (margin < least_settle_margin) begin
+        least_settle_margin = margin;
+      end
+      if (margin < 0.0) begin
+        fail($sformatf("report launched %0.3f ns after the core reset was asserted, before the acknowledge settles at %0.3f ns",
+                       $realtime - core_reset_asserted, settle));
+      end
+    end
+  end
 
   // Long enough for three handshake round trips at the worst phase.
   task automatic settle();
@@ -522,7 +581,7 @@ module tb_regs;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     fork
-      #(CORE_RESET_CYCLES * CORE_PERIOD) core_rst_n = 1'b1;
+      #(core_reset_cycles * core_period) core_rst_n = 1'b1;
       #(FABRIC_RESET_CYCLES * FABRIC_PERIOD) fabric_rst_n = 1'b1;
     join_any
     wait (fabric_rst_n === 1'b1);
@@ -818,7 +877,7 @@ module tb_regs;
         repeat (cycle) @(posedge fabric_clk);
         offset = $urandom_range(0, 2499) / 1000.0;
         #(offset);
-        pulse_resets(kind != 1, kind != 0, CORE_RESET_CYCLES,
+        pulse_resets(kind != 1, kind != 0, core_reset_cycles,
                      FABRIC_RESET_CYCLES);
         if (kind != 0) begin
           value = DEFAULT_CONFIG;
@@ -831,8 +890,10 @@ module tb_regs;
     end
   endtask
 
-  int bursts_taken = 0;
-  int bursts_dropped = 0;
+  int  bursts_taken = 0;
+  int  bursts_dropped = 0;
+  int  bursts_past_bound = 0;
+  real oldest_dropped = 0.0;
 
   // A burst of frames-in events goes into the count after a launch, and the
   // reset comes a number of fabric cycles after the burst or after the launch
@@ -843,19 +904,22 @@ module tb_regs;
     int unsigned burst;
     bit [31:0]   data;
     real         offset;
+    realtime     last_event;
+    real         age;
 
     read_word(FRAMES_IN, data);
     count_before = data;
     wait_report_launch();
     burst = $urandom_range(1, 5);
-    send_frames_in_burst(burst);
+    send_frames_in_burst(burst, last_event);
     if (after_launch) begin
       wait_report_launch();
     end
     repeat (cycle) @(posedge fabric_clk);
     offset = $urandom_range(0, 2499) / 1000.0;
     #(offset);
-    pulse_resets(kind != 1, kind != 0, CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
+    age = ($realtime - last_event) / core_period;
+    pulse_resets(kind != 1, kind != 0, core_reset_cycles, FABRIC_RESET_CYCLES);
     wait_fabric_running();
     settle();
     read_word(FRAMES_IN, data);
@@ -863,8 +927,20 @@ module tb_regs;
     if (kind == 0) begin
       if (count_after == count_before) begin
         bursts_dropped++;
+        if (age > oldest_dropped) begin
+          oldest_dropped = age;
+        end
       end else begin
         bursts_taken++;
+      end
+    end
+
+    // events at least the loss bound before a core reset are counted
+    if (kind == 0 && age >= event_loss_cycles) begin
+      bursts_past_bound++;
+      if (count_after != count_before + burst) begin
+        fail($sformatf("core reset %0.1f core cycles after a burst of %0d: FRAMES_IN went from %0d to %0d",
+                       age, burst, count_before, count_after));
       end
     end
     if (kind == 0 && count_after != count_before && count_after != count_before + burst) begin
@@ -899,7 +975,7 @@ module tb_regs;
           repeat (cycle) @(posedge fabric_clk);
           offset = $urandom_range(0, 2499) / 1000.0;
           #(offset);
-          pulse_resets(kind != 1, kind != 0, CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
+          pulse_resets(kind != 1, kind != 0, core_reset_cycles, FABRIC_RESET_CYCLES);
           wait_fabric_running();
           if (kind != 0) begin
             write_word(IRQ_ENABLE, 32'h7);
@@ -919,7 +995,13 @@ module tb_regs;
       end
     end
     write_word(IRQ_ENABLE, 32'h0);
-    $display("events in flight at a core reset: %0d bursts taken, %0d dropped", bursts_taken, bursts_dropped);
+    $display("events in flight at a core reset: %0d bursts taken, %0d dropped, the oldest %0.1f core cycles before the reset",
+             bursts_taken, bursts_dropped, oldest_dropped);
+    if (bursts_past_bound == 0) begin
+      fail($sformatf("no burst came %0d core cycles or more before a core reset", event_loss_cycles));
+    end
+    $display("event-loss bound %0d core cycles: %0d bursts at least that old at a core reset",
+             event_loss_cycles, bursts_past_bound);
   endtask
 
   // test: a data phase that spans a fabric reset
@@ -957,8 +1039,9 @@ module tb_regs;
     end
   endtask
 
-  // With +random_start the flip-flops that have no reset start from random
-  // values instead of unknown ones.
+  // With +random_start the flip-flops that have no reset, and the two
+  // requests until their first edge, start from random values instead of
+  // unknown ones.
   initial begin
     logic [43:0] report_held;
     logic [26:0] config_held;
@@ -979,6 +1062,8 @@ module tb_regs;
       force u_dut.u_config_handshake.u_acknowledge_sync.first = bits[14];
       force u_dut.u_config_handshake.u_acknowledge_sync.q = bits[15];
       bits = $urandom();
+      force u_dut.u_config_handshake.request = bits[5];
+      force u_dut.u_report_handshake.request = bits[6];
       force u_dut.u_report_handshake.held = report_held;
       force u_dut.u_report_handshake.acknowledge = bits[0];
       force u_dut.u_report_handshake.u_request_sync.first = bits[1];
@@ -997,6 +1082,8 @@ module tb_regs;
       release u_dut.u_config_handshake.u_request_sync.q;
       release u_dut.u_config_handshake.u_acknowledge_sync.first;
       release u_dut.u_config_handshake.u_acknowledge_sync.q;
+      release u_dut.u_config_handshake.request;
+      release u_dut.u_report_handshake.request;
       release u_dut.u_report_handshake.held;
       release u_dut.u_report_handshake.acknowledge;
       release u_dut.u_report_handshake.u_request_sync.first;
@@ -1033,6 +1120,11 @@ module tb_regs;
     if (checker_errors != 0) begin
       fail($sformatf("%0d protocol errors", checker_errors));
     end
+    if (launches_checked == 0) begin
+      fail("no report launch after a core reset was checked");
+    end
+    $display("reset lengths: core %0d cycles of %0.3f ns, fabric %0d cycles; %0d first launches, least settle margin %0.3f ns",
+             core_reset_cycles, core_period, FABRIC_RESET_CYCLES, launches_checked, least_settle_margin);
     $display("regs bench: %0d failures, %0d error responses, %0d wait cycles, core phase %0.3f ns, fabric phase %0.3f ns",
              failures, checker_error_responses, checker_wait_cycles, core_phase, fabric_phase);
     if (failures == 0) begin
