@@ -177,8 +177,10 @@ test:
 # for every level in turn (SIGNOFF_LEVELS picks some). The grade's frozen
 # pins are held to jade's final DEF, so jade's layout is built first. Each
 # own check was seen to fail on a bad input made from jade's build
-# (check-negative), and runs unchanged on the grade.
+# (check-negative), and runs unchanged on the grade. SIGNOFF_FLAGS may add
+# --release.
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= $(LEVELS)
 LEVEL_CHECKS_jade := check-negative
 LEVEL_CHECKS_jade_1100 := released-layout
@@ -188,7 +190,7 @@ signoff:
 
 signoff-level: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views \
   formal $(LEVEL_CHECKS_$(LEVEL))
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 released-layout:
 	$(MAKE) --no-print-directory LEVEL=jade final
