@@ -157,13 +157,13 @@ check-negative: $(STAMPS)/final.done views
 
 # the committed picture of the final layout, about 800 pixels across
 layout-picture: $(STAMPS)/final.done
-	JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) JADE_IMAGE=$(abspath doc/layout.png) JADE_IMAGE_RESOLUTION=0.26 \
+	JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) JADE_IMAGE=$(abspath doc/layout$(LEVEL_SUFFIX).png) JADE_IMAGE_RESOLUTION=0.26 \
 	  $(IMAGE_CMD) flow/layout_image.tcl
 
 # the committed placement picture, each unit's cells in its own colour
 .PHONY: placement-picture
 PLACEMENT_DEF ?= $(BUILD)/flow/jade_final.def
-PLACEMENT_PICTURE ?= doc/placement.png
+PLACEMENT_PICTURE ?= doc/placement$(LEVEL_SUFFIX).png
 PLACEMENT_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 placement-picture: $(STAMPS)/final.done

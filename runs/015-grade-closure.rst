@@ -159,7 +159,15 @@ unit reads both engines' register files every cycle (``res_data0`` and
 ``res_data1``), so it belongs between them. The result stream keeps its
 budget where it is: sign-off times every port in the grade with a positive
 slack. The trial was dropped, and the output unit stays south-west of
-engine 1. The region script stays in ``flow/`` for that trial alone.
+engine 1.
+
+.. figure:: 015-g-out-placement.png
+   :width: 560
+   :alt: placement of trial g-out, with the output unit on the east edge
+
+   Trial ``g-out`` after global and detailed placement (drawn by
+   ``scripts/placement_picture.py`` from its placed DEF). The grade's final
+   placement is ``doc/placement-jade_1100.png``. The region script stays in ``flow/`` for that trial alone.
 
 Global-route overflow
 ---------------------
