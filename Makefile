@@ -4,8 +4,8 @@ NUM_ENGINES ?= 2
 
 # Levels: jade, the released block at 1.05 GHz, and jade_1100, its 1.1 GHz
 # speed grade in the same die and pins. LEVEL selects one; each builds in a
-# folder of its own, and the grade's build applies its RTL patches, if any,
-# to a copy of rtl/.
+# folder of its own. Both build from rtl/ as released: the grade needed no
+# RTL change, which would otherwise be a patch applied to a copy.
 LEVEL ?= jade
 LEVELS := jade jade_1100
 ifeq ($(LEVEL),jade)

@@ -196,7 +196,7 @@ Speed grade 1.1 GHz
 
 The plan's section on the 1.1 GHz grade and the grade's limits were read once
 more against the budgets and at mode changes. Where the run that covers a row
-has not been made yet, the row says "run: pending".
+has not been made yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,8 @@ has not been made yet, the row says "run: pending".
        8,010 ns, the cycle counts of ``jade`` (4,445 and 8,811) at 0.909 ns.
      - Sign-off's goals ``estimate_interval_ns`` (at most 4,041) and
        ``matrix_ns`` (at most 8,010) on the grade's ``test=workload`` run
-       (run: pending, TBD-grade-record).
+       (run ``g-whole-1``: 4,040.5 ns and 8,009.2 ns, from 4,445 and 8,811
+       cycles).
    * - R16
      - The die goals accepted any 3:2 die up to 28,780 um2 (3,846 sites by 513
        rows passes), and the pin script fixed only edge regions, so moving the
@@ -229,7 +230,8 @@ has not been made yet, the row says "run: pending".
        ``flow/jade_1100/pins.tcl``, and the ``[frozen]`` table of
        ``signoff/jade_1100.toml`` holds pins, pin order and outline to that
        DEF.
-     - Sign-off's frozen and goals checks on the grade (run: pending).
+     - Sign-off's frozen and goals checks on the grade (run ``g-whole-1``: 0
+       changes of pins, pin order and outline; die 207.738 x 138.510 um).
    * - R17
      - The reset lengths were derived at 0.952 ns only. From a random start
        the core reset must cover 4 Tc + 3 Tf = 11.14 ns before the first
@@ -255,13 +257,15 @@ has not been made yet, the row says "run: pending".
        and the grade's power breakdown and drop in the integration notes. The
        3% drop is still judged in the block.
      - Sign-off's power and ir checks on the grade, and the power breakdown
-       from its run (run: pending).
+       from its run (run ``g-whole-1``: 107.9 mW at 0.909 ns, drop 2.26% and
+       2.14%; ``runs/power-breakdown-jade_1100.rst``).
    * - R19
      - Lever 5 of the plan edits ``rtl/``, from which ``jade`` also builds, so
        its signed-off DEF would no longer rebuild.
      - serious
      - An RTL change for the grade alone is a patch that the grade's build
        applies to a copy.
-     - The grade's RTL patches, if any, applied to a copy by the grade's
-       build; ``jade``'s final DEF SHA-256 after the grade's work, in the
-       clean ``make signoff`` of release 1.2 (run: pending).
+     - The grade needed no RTL change, so it has no patch. ``jade``'s final
+       DEF SHA-256 stayed 393e5e53... after the grade's change to the shared
+       clock-tree script (record 'Closure of the 1.1 GHz grade'), and in the
+       clean ``make signoff`` of release 1.2 (run ``clean-4``).

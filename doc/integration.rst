@@ -11,8 +11,9 @@ JADE interface, and the JADE block specification covers the inside of the
 block.
 
 Figures name the run that made them. Run ``whole-5`` is the whole sign-off
-of the present layout for release 1.1 (SIGNOFF PASS), and the models' figures
-come from the hand-off views of that same layout.
+of jade's layout (SIGNOFF PASS), and the models' figures come from the
+hand-off views of that same layout. The 1.1 GHz grade ``jade_1100`` has a
+section of its own below, with the figures of its run ``g-whole-1``.
 
 Outline and placement
 ---------------------
@@ -536,6 +537,73 @@ What does depend on placement and orientation:
 
 The block's own timing, power and IR drop do not change with orientation, and
 the same models and parasitics serve every copy.
+
+The 1.1 GHz grade
+-----------------
+
+The level ``jade_1100`` is the same block closed with ``core_clk`` at 909 ps
+(1.1 GHz). Its RTL, memories, function and cycle counts are jade's, and so are
+the die, every pin, the supply straps, the orientation rules, the port budgets
+in absolute time, ``fabric_clk`` at 2.5 ns, scan shift at 10 ns and the clock
+uncertainties. Either grade fits the same slot. Its views are made by ``make
+LEVEL=jade_1100 views`` in ``build/jade_1100/views/`` under the same file
+names, and ``make check-views`` holds them to the grade's sign-off run
+``g-whole-1`` (all twelve corner and mode figures agree to 0.1 ps). What
+differs for the SoC:
+
+* The core reset must last at least 11 core cycles at 909 ps, and an event
+  may be lost in the 32 core cycles before a core reset (the JADE interface,
+  section 'Speed grade 1.1 GHz'). The fabric reset stays at 11 fabric cycles.
+* The scan ports' functional budget is half the new period, 454.5 ps.
+* The power is the grade's own. On the sustained workload at SS, sign-off
+  gives 107.9 mW for one copy (run ``g-whole-1``): standard cells 29.4 mW
+  (internal 17.4, switching 8.9, leakage 3.1), the memories' Liberty power
+  54.5 mW and the memory power that the specification states, 24.0 mW.
+  Of the standard cells, the clock tree draws 6.3 mW, engine 0 6.1 mW, the
+  covariance unit 5.9 mW, engine 1 5.7 mW and the output unit 3.7 mW
+  (``runs/power-breakdown-jade_1100.rst``). We suggest budgeting 107.9 mW for
+  each copy, about 171 mA at 0.63 V, and 432 mW for four.
+* The block's own static drop at that power is 2.26% on ``VDD`` (14.2 mV,
+  worst at ``u_bank5``) and 2.14% on ``VSS`` (13.5 mV), which leaves the SoC
+  0.74% (4.7 mV) and 0.86% (5.4 mV).
+* The clock trees and the models differ, as the table gives (views of the
+  ``g-whole-1`` layout; insertion is the models' shortest and longest clock
+  path of ``core_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup of ``s_axis_tvalid`` to ``core_clk`` (ps)
+     - ``core_clk`` to ``m_axis_tvalid`` (ps)
+     - ``core_clk`` insertion, shortest and longest (ps)
+     - Minimum period, ``core_clk`` (ps)
+     - Minimum period, ``fabric_clk`` (ps)
+   * - SS
+     - 285.2
+     - 368.8
+     - 178.3, 226.2
+     - 882.6
+     - 1,138.5
+   * - TT
+     - 201.2
+     - 265.1
+     - 138.0, 173.3
+     - 647.5
+     - 840.5
+   * - FF
+     - 155.1
+     - 209.2
+     - 115.8, 144.6
+     - 521.1
+     - 680.5
+
+The input and output arcs are longer than jade's (254.6 and 228.3 ps at SS),
+and both still meet their budgets at 909 ps in sign-off. The memories' clock
+pins now arrive with the registers (the longest clock path fell from 241.7 to
+226.2 ps at SS), because each memory has a strong clock buffer of its own
+(record 'Closure of the 1.1 GHz grade'). The grade leaves +26.4 ps of setup
+slack at SS and +8.6 ps of hold slack at FF beyond its uncertainties.
 
 Known limits and open items
 ---------------------------

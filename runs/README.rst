@@ -417,3 +417,106 @@ that decided something.
        passed), every own check passed (views' slack, 18 negative cases,
        proofs), 89 minutes; figures equal those of ``whole-5``, final DEF
        SHA-256 393e5e53...
+   * - ``g-first``
+     - whole-5's layout
+     - timing at 909 ps
+     - -21.4
+     -
+     - +27.7 (SS)
+     -
+     -
+     -
+     - ``015-grade-closure.rst``: 259 failing endpoints, all inside units
+       (angle stages, lanes, output CORDIC)
+   * - ``g-high``
+     - daead10, mapping effort high
+     - placement
+     - -78.7 (flow)
+     - -14.8
+     -
+     -
+     -
+     -
+     - synthesis traded speed for area; dropped
+   * - ``g-a1``
+     - daead10
+     - GDS
+     - +17.9 (flow)
+     - 0
+     - +7.4 (flow)
+     - 15 edges, 1 track
+     - 0
+     -
+     - the grade's first layout, synthesis at 909 ps
+   * - ``g-a1-timing``
+     - daead10, layout of ``g-a1``
+     - sign-off timing and frozen
+     - +24.8
+     - 0
+     - +7.1
+     -
+     -
+     -
+     - ``--only timing,frozen``: 9 checks passed, 17 minutes
+   * - ``g-clk``
+     - cf3b399
+     - GDS
+     - +18.4 (flow)
+     - 0
+     - +7.1 (flow)
+     - 11 edges, 1 track
+     - 0
+     - 19,052
+     - BUFx12f memory clock buffers; kept (final DEF SHA-256
+       b4d441e3...)
+   * - ``g-out``
+     - cf3b399 with the output unit's region
+     - placement
+     - -121.7 (flow)
+     - -15.4
+     -
+     -
+     -
+     -
+     - output unit on the east edge; dropped
+   * - ``g-rc90``
+     - cf3b399 with a congestion target of 0.90
+     - GDS
+     - +15.1 (flow)
+     - 0
+     - +8.3 (flow)
+     - 10 edges, 1 track
+     - 0
+     -
+     - overflow at the same place; dropped
+   * - ``g-pad``
+     - cf3b399 with padding on OA331 and OA332
+     - GDS
+     - -1.5 after the tree (flow)
+     -
+     -
+     - 9 edges, 1 track
+     -
+     -
+     - dropped
+   * - ``g-whole-1``
+     - 3ffba14 (layout of cf3b399)
+     - sign-off, ``--record``
+     - +26.4
+     - 0
+     - +8.6
+     - 11 edges, 1 track (flow)
+     - 0
+     - 19,052
+     - SIGNOFF PASS ``jade_1100``, 29 checks, 35 minutes; 107.9 mW,
+       IR 2.26% / 2.14%
+   * - ``g-views``
+     - facaeaf (layout of cf3b399)
+     - ``make LEVEL=jade_1100 check-views``
+     -
+     -
+     -
+     -
+     -
+     -
+     - all twelve corner and mode figures equal ``g-whole-1``'s to 0.1 ps
