@@ -599,7 +599,12 @@ differs for the SoC:
      - 680.5
 
 The input and output arcs are longer than jade's (254.6 and 228.3 ps at SS),
-and both still meet their budgets at 909 ps in sign-off. The memories' clock
+and both still meet their budgets at 909 ps in sign-off. The longest path to
+``m_axis_tvalid`` at SS starts at the core reset synchroniser's last stage
+and runs through the synchronised reset's buffer tree to the gate that holds
+the output low in reset (arrival 634.9 ps with the clock's insertion, slack
++88.0 ps against the 380 ps budget). The worst input path, from
+``s_axis_tvalid`` to the stream input's skid register, keeps +96.0 ps. The memories' clock
 pins now arrive with the registers (the longest clock path fell from 241.7 to
 226.2 ps at SS), because each memory has a strong clock buffer of its own
 (record 'Closure of the 1.1 GHz grade'). The grade leaves +26.4 ps of setup
