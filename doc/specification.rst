@@ -441,7 +441,7 @@ nanoseconds as well as in cycles.
      - 32 core cycles
    * - Power at SS
      - 104.2 mW (run ``whole-5``)
-     - the grade's own, from its sign-off run
+     - 107.9 mW (run ``g-whole-1``)
 
 Everything else is that of ``jade``. The RTL, the memories, the two engines
 and the function are the same, and so are the cycle counts measured in the
@@ -469,12 +469,12 @@ share grows (block plan, section 'Speed grade 1.1 GHz'). The IR drop is held
 to 3% at that power. The grade's design file carries the 0.909 ns clock,
 because sign-off runs the testbench and the power analysis at the design
 file's period. The figures of the grade's layout (slack, power, IR drop and
-SLVT share) are given in the README, section 'Release 1.2', with the runs that
-produced them.
+SLVT share) are given in the README, sections 'Targets and results of
+jade_1100' and 'Release 1.2', with the runs that produced them.
 
 An RTL change for the grade alone is a patch that the grade's build applies to
 a copy, as for an ECO, so that ``jade`` still builds from ``rtl/`` and its
-layout still rebuilds bit for bit.
+layout still rebuilds bit for bit. The grade closed without one.
 
 The reset lengths are derived in time, so the Resets section derives them
 again at 0.909 ns (subsection 'Minimum lengths at 1.1 GHz'). The core reset

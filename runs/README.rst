@@ -520,3 +520,14 @@ that decided something.
      -
      -
      - all twelve corner and mode figures equal ``g-whole-1``'s to 0.1 ps
+   * - ``whole-6``
+     - b7d4b23 (layout of ad6dafb)
+     - sign-off, ``--record``
+     - +21.6
+     - 0
+     - +8.9
+     - 1 edge, 1 track (flow)
+     - 0
+     - 18,887
+     - SIGNOFF PASS ``jade``, 28 checks, 38 minutes; every figure of
+       ``runs/signoff.csv`` unchanged
