@@ -216,3 +216,18 @@ power-breakdown:
 .PHONY: formal
 formal:
 	bash tests/formal/run.sh
+
+# flat timing of the SoC's four copies at a small top, against the block alone
+FLAT_OUT ?= $(BUILD)/flat-top
+FLAT_INPUTS = FLAT_NETLIST=$(VIEWS_DIR)/jade.v FLAT_SPEF_ss=$(VIEWS_DIR)/jade_ss.spef FLAT_SPEF_ff=$(VIEWS_DIR)/jade_ff.spef \
+  FLAT_LIBS_ss="$(call views_corner_libs,SS)" FLAT_LIBS_ff="$(call views_corner_libs,FF)" \
+  FLAT_SDC_func=$(FUNC_SDC) FLAT_SDC_shift=$(SHIFT_SDC)
+.PHONY: flat-top flat-top-negative
+flat-top: $(VIEWS)
+	$(FLAT_INPUTS) FLAT_OUT=$(FLAT_OUT) bash scripts/flat_top/run.sh
+
+# copy 2's parasitics read under copy 1's path must fail the annotation check
+flat-top-negative: $(VIEWS)
+	! $(FLAT_INPUTS) FLAT_OUT=$(FLAT_OUT)-negative FLAT_CORNERS=ff FLAT_MODES=func \
+	  FLAT_SPEF_PATHS="u_jade0 u_jade1 u_jade1 u_jade3" bash scripts/flat_top/run.sh > $(BUILD)/flat-top-negative.log 2>&1
+	grep -m1 "FAIL annotation" $(BUILD)/flat-top-negative.log

@@ -266,6 +266,6 @@ has not been made yet, the row says so.
      - An RTL change for the grade alone is a patch that the grade's build
        applies to a copy.
      - The grade needed no RTL change, so it has no patch. ``jade``'s final
-       DEF SHA-256 stayed 393e5e53... after the grade's change to the shared
+       DEF SHA-256 stayed 393e5e53... after the grade's change to the
        clock-tree script (record 'Closure of the 1.1 GHz grade'), and in the
        clean ``make signoff`` of release 1.2 (run ``clean-4``).

@@ -497,9 +497,24 @@ A copy can be timed at the top in either of two ways.
   10% derate, as in the block.
 
 The block leaves +21.6 ps of setup slack at SS and +8.9 ps of hold slack at FF
-beyond its own uncertainties (run ``whole-5``). On this kit, hold inside a
-block can read 4 to 6 ps worse in flat timing at a top than in the block
-alone, which would leave 2.9 to 4.9 ps.
+beyond its own uncertainties (run ``whole-5``). ``make flat-top`` times the
+four copies flat at a small top in OpenSTA, each copy's ``jade.v`` and SPEF
+read under its instance path, one corner and mode a session, beside the block
+alone on the same files (``scripts/flat_top/README.rst`` gives the top and its
+constraints). In run ``flat-top`` every copy's register-to-register slack
+equals the block's in all four corner and mode pairs: hold loses 0.0 ps, and
+setup moves by less than 0.1 ps (+21.7 ps flat at SS in func). The whole
+hold margin of +8.9 ps at FF therefore stays inside the copies.
+
+Port paths read differently at the top, for a reason of the method. The timer
+keeps a net's parasitics with its driver, so a copy's input wire from the pin
+to its first cell is lost when the SoC drives the pin, and an input path reads
+faster. The worst hold at any endpoint of run ``flat-top`` is such a path:
+``ahb_hwdata[29]`` into the register block reads -4.1 ps at FF in func, against
++8.9 ps in the block (+2.8 ps flat in shift, at ``scan_in[15]``). The SoC's
+own flat timing, with its drivers and wires on those nets, gives the real
+figure, and the port budgets' zero minimum delay must then hold at the SoC's
+side of the pin.
 
 The memories have a typical Liberty view only, which every corner reads with a
 10% derate. Any figure on a path that starts or ends at a memory is therefore
@@ -622,9 +637,11 @@ Known limits and open items
    * - The SoC's share of the static drop is small.
      - 5.2 mV on ``VDD`` and 5.9 mV on ``VSS`` down to the M9 straps (run
        ``whole-5``)
-   * - Hold margin for flat timing at the top is small.
-     - +8.9 ps at FF in the block, 2.9 to 4.9 ps left after a 4 to 6 ps loss
-       (run ``whole-5``)
+   * - Hold margin at FF is small, and input ports lose their pin wire in
+       flat timing at a top.
+     - +8.9 ps at FF in the block and in every copy flat (run ``flat-top``,
+       register to register); input paths read up to 13.0 ps less hold flat
+       (``ahb_hwdata[29]``, -4.1 ps at FF in func)
    * - The memories have typical views only, so power, drop and memory paths
        are estimates.
      - of the 104.2 mW, 52.2 mW is the memories' Liberty power and 24.0 mW
@@ -644,6 +661,7 @@ Known limits and open items
    * - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints
        of its own, so at-speed capture has not been timed.
      - only ``func`` and ``shift`` are constrained
-   * - No SoC top has been built with the block, so the halo, the grid
-       connection from the Pad layer and flat timing at a top are untried.
-     - not run
+   * - No SoC top has been built with the block, so the halo and the grid
+       connection from the Pad layer are untried. Flat timing ran at a small
+       top of four copies with ideal top wires only.
+     - run ``flat-top``; no SoC layout run

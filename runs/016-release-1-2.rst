@@ -1,0 +1,166 @@
+Release 1.2: both levels
+========================
+
+Release 1.2 carries ``jade`` at 1.05 GHz and its grade ``jade_1100`` at
+1.1 GHz. This record gives the runs that sign off both, the grade's DRC
+windows and the flat timing of four copies at a top.
+
+jade signed off again
+---------------------
+
+jade's layout is that of release 1.0 (final DEF SHA-256 393e5e53...). The
+grade changed one script that jade shares, ``flow/cts_post.tcl``, which now
+takes the memories' clock buffer from ``JADE_MACRO_CLOCK_BUFFER`` where that
+is set. jade does not set it. Its layout was rebuilt from the clock tree on
+after the change and came out with the same SHA-256. Run ``whole-6``
+(``signoff run signoff/jade.toml --record`` on commit b7d4b23, 38 minutes)
+gave SIGNOFF PASS with 28 checks, and ``runs/signoff.csv`` did not change::
+
+    figures: ... power_mw=104.19 period_ns=0.952 setup_slack_ns=0.021645 hold_slack_ns=0.008883 ...
+    SIGNOFF PASS jade: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC windows of the grade
+------------------------
+
+The grade's GDS is new, so its windows were judged again. Each run is
+``signoff run signoff/jade_1100.toml --only drc --seed N -j 3 --out
+build/signoff-1100-drc-sN``, two at a time, 18 to 20 minutes each, and
+``scripts/drc_windows.py`` reads the windows of each run from its clipped GDS
+files. Every run passed its three items (GDS wires, GDS cells, deck with 258
+rules) with no marker in a judged rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - New windows
+     - Windows judged so far
+     - Markers in rules that stock blocks break too (not judged)
+   * - ``g-whole-1``
+     - default
+     - 59
+     - 59
+     - 71,153
+   * - ``drc-s2``
+     - 2
+     - 49
+     - 108
+     - 73,149
+   * - ``drc-s3``
+     - 3
+     - 41
+     - 149
+     - 73,143
+   * - ``drc-s4``
+     - 4
+     - 24
+     - 173
+     - 77,089
+   * - ``drc-s5``
+     - 5
+     - 17
+     - 190
+     - 74,422
+   * - ``drc-s6``
+     - 6
+     - 21
+     - 211
+     - 71,524
+   * - ``drc-s7``
+     - 7
+     - 10
+     - 221
+     - 73,415
+   * - ``drc-s8``
+     - 8
+     - 9
+     - 230
+     - 77,102
+   * - ``drc-s9``
+     - 9
+     - 11
+     - 241
+     - 75,430
+
+The map after the last run, north up::
+
+    #..####.######.######
+    ..#.##..#############
+    ..###...#########.##.
+    .##.#.####.########.#
+    ###.#################
+    ######.##.###########
+    .##.#######.######..#
+    ##.###.#############.
+    ###.##.##############
+    ..#..############..##
+    ..#.#######.#########
+    ..###################
+    ..#############.#####
+    ..#.#####.###########
+    241 of 294 windows judged, 53 never drawn
+
+Seeds 2 to 9 reached 241 of the 294 windows. The 53 left are mostly the input
+buffers' columns on the west edge and single windows over the memories,
+which the draw seldom picks because they hold few signal wires. The seeds of
+jade's record were picked by computing the draw ahead, and they reach
+different windows of the grade, whose name and wires differ. No further seed
+was run, so 53 windows of the grade's GDS have not been judged. This is an
+open item of the grade.
+
+Some seeds list markers in 15 or 17 stock-broken rules, where jade's runs
+listed 14. The extra rules are among those that sign-off counts but does not
+judge, and they depend on which windows a seed draws.
+
+Flat timing of four copies
+--------------------------
+
+``make flat-top`` writes a top of four copies (``u_jade0`` to ``u_jade3``),
+every port of a copy on a top port of its own and both clocks fed to each
+copy through a ``BUFx4_ASAP7_75t_R``, the driver that the block's constraints
+put at its ports. Each copy's SPEF is read with ``read_spef -path``, and the
+top's own wires are ideal. Each corner and mode is a session of its own in
+OpenSTA, and the block alone is timed in the same session on the same netlist
+and SPEF with its own constraints. The top's constraints are the block's as
+the timer wrote them out (``write_sdc``), with every port and pin command
+repeated under each copy.
+
+Run ``flat-top`` (jade's views, 10.5 to 11.5 minutes a top session at two
+threads, up to 7.7 GB), slack in ps::
+
+    corner mode  check paths                    alone      flat    loss
+    ss     func  setup register to register    21.645    21.733  -0.088
+    ss     func  hold  register to register    27.659    27.659   0.000
+    ss     func  hold  every endpoint          27.659     9.781  17.878
+    ss     shift hold  register to register    27.659    27.659   0.000
+    ff     func  setup every endpoint         276.019   276.536  -0.517
+    ff     func  hold  register to register     8.883     8.883   0.000
+    ff     func  hold  every endpoint           8.883    -4.141  13.024
+    ff     shift hold  register to register     8.883     8.883   0.000
+    ff     shift hold  every endpoint           8.883     2.775   6.108
+
+The four copies agree to the picosecond, and inside them nothing is lost.
+The block alone gives sign-off's own worst slack (+21.6 ps setup at SS,
++8.9 ps hold at FF). The 4 to 6 ps of hold loss that the integration notes
+quoted does not appear here, so the notes now give the measured figure.
+
+Every endpoint's worst hold is an input port path (``ahb_hwdata[29]`` in
+func, ``scan_in[15]`` in shift). The timer keeps a net's parasitics with its
+driver, so a copy's wire from the input pin to its first cell is lost when
+the top drives the pin, and the path reads faster. This belongs to the
+method, not to the block, and the SoC's own flat timing on its real drivers
+and wires gives the real figure.
+
+The script fails when an input is missing, a netlist does not link, a copy
+has more unannotated drivers than the block alone, the top's constraints name
+a missing object, a session fails or times out, or a figure can't be read.
+Reading copy 2's SPEF under copy 1's path (``make flat-top-negative``, at FF
+in func) failed as it should::
+
+    FAIL annotation: u_jade2 has 124690 unannotated drivers where the block alone has 131, so its parasitics are missing or read under another path
+
+That case ran once, by ``scripts/flat_top/run.sh`` on jade's views. The make
+target that wraps it was written afterwards and has not been run itself. It
+is not part of ``make check-negative``, because a top session takes 10
+minutes and 8 GB.
