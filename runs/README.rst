@@ -531,3 +531,36 @@ that decided something.
      - 18,887
      - SIGNOFF PASS ``jade``, 28 checks, 38 minutes; every figure of
        ``runs/signoff.csv`` unchanged
+   * - ``clean-4``
+     - b7d4b23, clean clone, empty build folder and HOME
+     - ``make signoff SIGNOFF_FLAGS=--release`` from synthesis, both levels
+     - +21.6 / +26.4
+     - 0
+     - +8.9 / +8.6
+     - 1 edge / 11 edges, 1 track (flow)
+     - 0
+     - 18,887 / 19,052
+     - SIGNOFF PASS with the release bars for ``jade`` (29 checks) and
+       ``jade_1100`` (30 checks, record included), every own check passed,
+       167 minutes; final DEFs 393e5e53... and b4d441e3...
+   * - ``flat-top``
+     - 73b5cd7 (jade's views)
+     - flat timing of four copies
+     - +21.7
+     - 
+     - +8.9 (copies), -4.1 (input port)
+     - 
+     - 
+     - 
+     - ``016-release-1-2.rst``: no loss register to register in any corner
+       or mode; input port paths lose their pin wire at the top
+   * - ``drc-s2`` to ``drc-s9`` (grade)
+     - facaeaf (layout of cf3b399)
+     - drc group, seeds 2 to 9
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``016-release-1-2.rst``: 241 of 294 windows judged, all clean

@@ -70,9 +70,10 @@ session() {
   local status=$?
   echo "session: $((SECONDS - start)) s, exit $status" >> "$log"
   if [[ $status -eq 124 ]]; then
-    echo "FAIL $log: timed out after $time_limit"
+    echo "FAIL time limit: the session ran past $time_limit ($log)"
   elif [[ $status -ne 0 ]]; then
-    grep -m1 -E "^FAIL|Error" "$log" | sed -E "s|^(FAIL )?|FAIL $log: |" || echo "FAIL $log: exit $status"
+    grep -m1 -E "^FAIL|Error" "$log" | sed -E "s|^(FAIL )?(.*)$|FAIL \2 ($log)|" \
+      || echo "FAIL session: exit $status ($log)"
   fi
   return "$status"
 }
@@ -97,10 +98,10 @@ run_case() {
   unannotated=$(count "$dir/block.log" "annotation $block unannotated") \
     && partial=$(count "$dir/block.log" "annotation $block partial") \
     && outputs=$(count "$dir/block.log" "outputs $block") \
-    || { echo "FAIL $dir/block.log: no annotation or output counts"; return 1; }
+    || { echo "FAIL annotation: no counts of the block alone ($dir/block.log)"; return 1; }
 
   "$python" "$here/top_sdc.py" "$dir/block.sdc" "$dir/top.sdc" --block "$block" --copies "$copies" \
-    > "$dir/top_sdc.log" 2>&1 || { sed "s|^|FAIL $dir/top_sdc.log: |" "$dir/top_sdc.log" | tail -1; return 1; }
+    > "$dir/top_sdc.log" 2>&1 || { echo "$(tail -1 "$dir/top_sdc.log") ($dir/top_sdc.log)"; return 1; }
 
   # One top session runs at a time.
   local spefs
