@@ -623,7 +623,11 @@ the output low in reset (arrival 634.9 ps with the clock's insertion, slack
 pins now arrive with the registers (the longest clock path fell from 241.7 to
 226.2 ps at SS), because each memory has a strong clock buffer of its own
 (record 'Closure of the 1.1 GHz grade'). The grade leaves +26.4 ps of setup
-slack at SS and +8.6 ps of hold slack at FF beyond its uncertainties.
+slack at SS and +8.6 ps of hold slack at FF beyond its uncertainties. Flat
+timing of four copies (run ``g-flat-top``) reads every copy's
+register-to-register slack equal to the block's, so that margin stays inside
+the copies, and its worst input port path reads -3.2 ps of hold at FF in func
+(``ahb_hwdata[19]``), for the reason given under Timing models.
 
 Known limits and open items
 ---------------------------

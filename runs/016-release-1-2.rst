@@ -24,8 +24,8 @@ DRC windows of the grade
 
 The grade's GDS is new, so its windows were judged again. Each run is
 ``signoff run signoff/jade_1100.toml --only drc --seed N -j 3 --out
-build/signoff-1100-drc-sN``, two at a time, 18 to 20 minutes each, and
-``scripts/drc_windows.py`` reads the windows of each run from its clipped GDS
+build/signoff-1100-drc-sN``, two or three at a time, 15 to 20 minutes each,
+and ``scripts/drc_windows.py`` reads the windows of each run from its clipped GDS
 files. Every run passed its three items (GDS wires, GDS cells, deck with 258
 rules) with no marker in a judged rule.
 
@@ -36,77 +36,107 @@ rules) with no marker in a judged rule.
      - Seed
      - New windows
      - Windows judged so far
-     - Markers in rules that stock blocks break too (not judged)
+     - Markers in rules that stock blocks break too (not judged), and rules
    * - ``g-whole-1``
      - default
      - 59
      - 59
-     - 71,153
+     - 71,153 in 14
    * - ``drc-s2``
      - 2
      - 49
      - 108
-     - 73,149
+     - 73,149 in 17
    * - ``drc-s3``
      - 3
      - 41
      - 149
-     - 73,143
+     - 73,143 in 17
    * - ``drc-s4``
      - 4
      - 24
      - 173
-     - 77,089
+     - 77,089 in 14
    * - ``drc-s5``
      - 5
      - 17
      - 190
-     - 74,422
+     - 74,422 in 14
    * - ``drc-s6``
      - 6
      - 21
      - 211
-     - 71,524
+     - 71,524 in 17
    * - ``drc-s7``
      - 7
      - 10
      - 221
-     - 73,415
+     - 73,415 in 15
    * - ``drc-s8``
      - 8
      - 9
      - 230
-     - 77,102
+     - 77,102 in 14
    * - ``drc-s9``
      - 9
      - 11
      - 241
-     - 75,430
+     - 75,430 in 14
+   * - ``drc-s10``
+     - 10
+     - 9
+     - 250
+     - 72,366 in 15
+   * - ``drc-s11``
+     - 11
+     - 3
+     - 253
+     - 73,331 in 16
+   * - ``drc-s12``
+     - 12
+     - 7
+     - 260
+     - 74,540 in 15
+   * - ``drc-s13``
+     - 13
+     - 2
+     - 262
+     - 75,907 in 15
+   * - ``drc-s14``
+     - 14
+     - 1
+     - 263
+     - 75,259 in 16
+   * - ``drc-s15``
+     - 15
+     - 3
+     - 266
+     - 75,348 in 13
 
 The map after the last run, north up::
 
-    #..####.######.######
-    ..#.##..#############
-    ..###...#########.##.
-    .##.#.####.########.#
-    ###.#################
-    ######.##.###########
-    .##.#######.######..#
+    #.#####.#############
+    ..####.##############
+    ..###################
+    .##.#################
+    #####################
+    ######.##############
+    ###.###############.#
     ##.###.#############.
-    ###.##.##############
-    ..#..############..##
+    ###.#################
+    ###.#################
     ..#.#######.#########
     ..###################
-    ..#############.#####
-    ..#.#####.###########
-    241 of 294 windows judged, 53 never drawn
+    ..###################
+    ..#.#################
+    266 of 294 windows judged, 28 never drawn
 
-Seeds 2 to 9 reached 241 of the 294 windows. The 53 left are mostly the input
-buffers' columns on the west edge and single windows over the memories,
+Seeds 2 to 15 reached 266 of the 294 windows. The 28 left are mostly the input
+buffers' columns on the west edge and single windows elsewhere,
 which the draw seldom picks because they hold few signal wires. The seeds of
 jade's record were picked by computing the draw ahead, and they reach
 different windows of the grade, whose name and wires differ. No further seed
-was run, so 53 windows of the grade's GDS have not been judged. This is an
+was run, so 28 windows of the grade's GDS have not been judged. This is an
 open item of the grade.
 
 Some seeds list markers in 15 or 17 stock-broken rules, where jade's runs
@@ -160,7 +190,32 @@ in func) failed as it should::
 
     FAIL annotation: u_jade2 has 124690 unannotated drivers where the block alone has 131, so its parasitics are missing or read under another path
 
-That case ran once, by ``scripts/flat_top/run.sh`` on jade's views. The make
-target that wraps it was written afterwards and has not been run itself. It
+The grade's run ``g-flat-top`` (``scripts/flat_top/run.sh`` with the inputs
+that ``make LEVEL=jade_1100 flat-top`` gives it, in
+``build/jade_1100/flat-top``, 43 minutes) gives the same picture::
+
+    corner mode  check paths                    alone      flat    loss
+    ss     func  setup register to register    26.356    26.356   0.000
+    ss     func  hold  register to register    26.190    26.190   0.000
+    ss     func  hold  every endpoint          26.190     7.441  18.749
+    ss     shift setup register to register   532.281   532.360  -0.079
+    ff     func  setup every endpoint         255.490   253.371   2.119
+    ff     func  hold  register to register     9.200     9.200   0.000
+    ff     func  hold  every endpoint           8.554    -3.241  11.795
+    ff     shift hold  register to register     9.949     9.949   0.000
+    ff     shift hold  every endpoint           9.949     8.613   1.336
+
+No copy loses hold or setup register to register. The worst hold at every
+endpoint is again an input port (``ahb_hwdata[19]`` at FF in func). The FF
+setup row at every endpoint (2.1 ps) is a port path too. The block alone
+reads +9.9 ps of hold at FF in shift, where sign-off reads +8.6 ps. The
+script's port budgets take their reference register from the sign-off
+procedure as OpenSTA runs it, which may pick another register than
+OpenROAD does, and a port path's hold then moves by that register's skew.
+The comparison of alone and flat is not affected, because both use the same
+reference.
+
+The failing case ran once, by ``scripts/flat_top/run.sh`` on jade's views.
+The make target that wraps it was written afterwards and has not been run itself. It
 is not part of ``make check-negative``, because a top session takes 10
 minutes and 8 GB.

@@ -554,13 +554,24 @@ that decided something.
      - 
      - ``016-release-1-2.rst``: no loss register to register in any corner
        or mode; input port paths lose their pin wire at the top
-   * - ``drc-s2`` to ``drc-s9`` (grade)
+   * - ``drc-s2`` to ``drc-s15`` (grade)
      - facaeaf (layout of cf3b399)
-     - drc group, seeds 2 to 9
+     - drc group, seeds 2 to 15
      - 
      - 
      - 
      - 
      - 0
      - 
-     - ``016-release-1-2.rst``: 241 of 294 windows judged, all clean
+     - ``016-release-1-2.rst``: 266 of 294 windows judged, all clean
+   * - ``g-flat-top``
+     - 73b5cd7 (the grade's views)
+     - flat timing of four copies
+     - +26.4
+     - 
+     - +9.2 (copies), -3.2 (input port)
+     - 
+     - 
+     - 
+     - ``016-release-1-2.rst``: no loss register to register in any corner
+       or mode
