@@ -219,3 +219,25 @@ The failing case ran once, by ``scripts/flat_top/run.sh`` on jade's views.
 The make target that wraps it was written afterwards and has not been run itself. It
 is not part of ``make check-negative``, because a top session takes 10
 minutes and 8 GB.
+
+What stays open or unchecked
+----------------------------
+
+- 28 of the grade's 294 DRC windows have not been drawn by any seed.
+- Global routing leaves 11 gcell edges (grade) and 1 (jade) one track over
+  their adjusted capacity after repair (record 'Closure of the 1.1 GHz
+  grade').
+- The locked block testbench applies jade's 10-cycle core reset, one cycle
+  short of the grade's 11, so the grade's length is tested in the register
+  block's unit bench alone. That bench's launch check uses the derivation's
+  bound (4 Tc + 3 Tf), which counts up to one core cycle more than the exact
+  edge would, so 10 cycles fail there by the bound and not by a fault the
+  simulation shows. The event latency of 34.5 core cycles at 0.909 ns in the
+  resets section is derived the same way; a probe outside the project saw up
+  to 33.0 core cycles, so the margin is thin, and no test holds it.
+- ``make flat-top`` and ``make flat-top-negative`` are run by hand, not in CI
+  or ``make signoff``, and the second has not been run as a make target.
+- No CI trial of the new ``.ci/run`` was run before landing. Its new steps ran
+  one by one: the grade's function groups and layout groups inside
+  ``g-whole-1``, its early run (6 minutes, passed), both flows, the floorplan
+  checks and equivalence inside ``clean-4``.
