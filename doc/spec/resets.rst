@@ -171,3 +171,51 @@ short_core_reset``) the check fails on 37 of the 169 launches in each of its
 two runs, with least margins of -0.224 ns and -0.226 ns, and every other check
 still passes. In ``jade_1100_short_core_reset_seed1`` the first failure is the
 launch after power-up, 11.123 ns after the assertion against 11.136 ns.
+
+Event latency
+~~~~~~~~~~~~~
+
+The same bench holds the register map's promise that each event reaches its
+counter and its ``IRQ_STATUS`` bit within 35 core cycles. For every event sent
+while both domains are out of reset, it takes the time from the start of the
+core cycle in which the event input is high to the fabric edge after which
+both the counter and the status bit hold it. It samples the registers after
+every fabric edge, as a read of their offsets would return them. Events still
+in flight at a reset, and those sent until both domains have been out of reset
+and quiet for 70 core cycles, are left out, because a reset may drop them. The
+burst check above covers those. A further test sends an event in every core
+cycle for 4,000 cycles, so that events meet report launches at many phases of
+the two clocks. ``+event_latency_limit=N`` replaces the 35 cycles. These are
+the results of ``bash tests/regs/run.sh`` (run ``regs-latency``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Core period
+     - Events measured per run
+     - Worst latency
+   * - ``seed1`` to ``seed4``, ``random_start``
+     - 0.952 ns
+     - 13,181 to 13,251
+     - 27.5 core cycles (26.2 ns)
+   * - ``jade_1100_seed1`` to ``jade_1100_seed4``, ``jade_1100_random_start``
+     - 0.909 ns
+     - 13,138 to 13,186
+     - 34.0 core cycles (30.9 ns)
+
+The grade's worst case comes within half a cycle of the derived 34.5, so the
+margin to 35 is one core cycle. At 0.952 ns the two clocks never line up as
+badly as the derivation allows (33.3 cycles), so the bench reaches only 27.5
+there. With the limit at 33 (``bash tests/regs/run.sh tight_event_latency``)
+both of the grade's runs fail, on 519 and 517 events.
+
+Metastability does not lengthen these figures. A first flip-flop that goes
+metastable on the edge that would have caught a change takes the change one
+edge later, which is within a setup window of the time at which a change that
+just missed that edge arrives. The three edges counted for each synchroniser
+already cover that case. The figures are for the register contents: a read
+whose address phase ends on the edge that updates a counter still returns the
+old value, and the next read returns the new one. The bench does not time
+``MATRIX_CYCLES`` and ``MAX_TURNAROUND``, or their return to 0 after a core
+reset.

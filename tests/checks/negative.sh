@@ -103,6 +103,10 @@ expect read-ports-missing "ERROR read port engine 0 R5: no registers named no_su
 expect regs-short-core-reset "report launched .* before the acknowledge settles" \
   bash tests/regs/run.sh short_core_reset
 
+# register block bench: the grade's events held to 33 core cycles, under the 34 it measures
+expect regs-tight-event-latency "event took [0-9.]+ core cycles to reach [A-Z_]+ and IRQ_STATUS, over the limit of 33" \
+  bash tests/regs/run.sh tight_event_latency
+
 # hand-off views: check-views pointed at one bad view, with its logs kept apart
 for file in build/views/jade.lef build/views/jade_ss.lib build/views/jade.v build/views/jade_func.sdc; do
   [[ -s $file ]] || { echo "NEGATIVE FAIL: $file is missing; run make views first"; exit 1; }

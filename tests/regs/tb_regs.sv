@@ -502,6 +502,105 @@ module tb_regs;
     end
   end
 
+  // Event latency: the time from the start of the core cycle in which an
+  // event input is high until the fabric edge after which both its counter
+  // and its IRQ_STATUS bit show the event. The registers are sampled as a read
+  // at their offset would return them, in every fabric cycle, because polling
+  // over the bus resolves only a few fabric cycles and would change the
+  // traffic. +event_latency_limit=N replaces the 35 core cycles.
+  function automatic int event_latency_limit();
+    int cycles;
+    if ($value$plusargs("event_latency_limit=%d", cycles)) begin
+      return cycles;
+    end
+    return 35;
+  endfunction
+
+  int event_limit = event_latency_limit();
+
+  // A reset may drop every event still in flight, so events pending at a
+  // reset are left out, and so are events sent until both domains have been
+  // out of reset and quiet for twice the event bound. By then every event
+  // from before has arrived or is lost, so counting restarts cleanly.
+  localparam int QUIET_CORE_CYCLES = 70;
+
+  // counters in the order FRAMES_IN, FRAMES_BAD, RESULTS_OUT
+  localparam string COUNTER_NAMES[3] = '{"FRAMES_IN", "FRAMES_BAD", "RESULTS_OUT"};
+
+  realtime     counter_wait[3][$];
+  realtime     irq_wait[3][$];
+  int unsigned counter_seen[3];
+  bit          latency_quarantine = 1'b1;
+  realtime     quarantine_activity = 0.0;
+  realtime     last_core_edge = 0.0;
+  int          events_measured = 0;
+  int          events_left_out = 0;
+  int          events_over_limit = 0;
+  real         worst_latency = 0.0;
+  string       worst_latency_where = "none";
+
+  function automatic bit [2:0] irq_bit_of(int counter);
+    return 3'(2 - counter);
+  endfunction
+
+  function automatic void record_latency(int counter, realtime start, realtime shown);
+    real latency;
+    latency = (shown - start) / core_period;
+    events_measured++;
+    if (latency > worst_latency) begin
+      worst_latency = latency;
+      worst_latency_where = $sformatf("%s event at %0.3f ns", COUNTER_NAMES[counter], start);
+    end
+    if (latency > event_limit) begin
+      events_over_limit++;
+      if (events_over_limit <= 3) begin
+        failures++;
+        $error("%0t: event took %0.1f core cycles to reach %s and IRQ_STATUS, over the limit of %0d",
+               $realtime, latency, COUNTER_NAMES[counter], event_limit);
+      end
+    end
+  endfunction
+
+  // Anything still pending when a reset is asserted is left out, unless it
+  // was already late.
+  function automatic void enter_quarantine();
+    realtime pending[$];
+    for (int counter = 0; counter < 3; counter++) begin
+      pending = {counter_wait[counter], irq_wait[counter]};
+      foreach (pending[index]) begin
+        if (($realtime - pending[index]) / core_period > event_limit) begin
+          record_latency(counter, pending[index], $realtime);
+        end else begin
+          events_left_out++;
+        end
+      end
+      counter_wait[counter].delete();
+      irq_wait[counter].delete();
+    end
+    latency_quarantine = 1'b1;
+    quarantine_activity = $realtime;
+  endfunction
+
+  task automatic finish_event_latency();
+    int unsigned unshown;
+    unshown = 0;
+    for (int counter = 0; counter < 3; counter++) begin
+      unshown += counter_wait[counter].size() + irq_wait[counter].size();
+    end
+    if (unshown != 0) begin
+      fail($sformatf("%0d events never reached their counter and IRQ_STATUS bit", unshown));
+    end
+    if (events_measured == 0) begin
+      fail("no event latency was measured");
+    end
+    if (events_over_limit > 3) begin
+      fail($sformatf("%0d events in all over the event latency limit", events_over_limit));
+    end
+    $display("event latency: worst %0.1f core cycles of %0.3f ns over %0d events, limit %0d, %0d over it, %0d left out at resets; worst %s",
+             worst_latency, core_period, events_measured, event_limit, events_over_limit, events_left_out,
+             worst_latency_where);
+  endtask
+
   // edges of the handshakes, for aligning resets
   task automatic wait_config_launch();
     @(posedge fabric_clk);
@@ -1039,6 +1138,30 @@ module tb_regs;
     end
   endtask
 
+  // test: an event in every core cycle for a few microseconds, with the
+  // status bits cleared now and then, so that events meet report launches at
+  // many phases of the two clocks
+  task automatic test_event_stream();
+    bit streaming;
+    settle();
+    write_word(IRQ_STATUS, 32'h7);
+    rebase();
+    streaming = 1'b1;
+    fork
+      begin
+        send_back_to_back(4000);
+        streaming = 1'b0;
+      end
+      while (streaming) begin
+        write_word(IRQ_STATUS, 32'h7);
+        repeat ($urandom_range(0, 7)) @(posedge fabric_clk);
+      end
+    join
+    settle();
+    check_since_base("after an event stream");
+    write_word(IRQ_STATUS, 32'h7);
+  endtask
+
   // With +random_start the flip-flops that have no reset, and the two
   // requests until their first edge, start from random values instead of
   // unknown ones.
@@ -1113,6 +1236,7 @@ module tb_regs;
     test_config_resets();
     test_event_resets();
     test_transfer_across_reset();
+    test_event_stream();
     settle();
     if (torn_words != 0) begin
       fail($sformatf("%0d torn configuration words", torn_words));
@@ -1123,6 +1247,7 @@ module tb_regs;
     if (launches_checked == 0) begin
       fail("no report launch after a core reset was checked");
     end
+    finish_event_latency();
     $display("reset lengths: core %0d cycles of %0.3f ns, fabric %0d cycles; %0d first launches, least settle margin %0.3f ns",
              core_reset_cycles, core_period, FABRIC_RESET_CYCLES, launches_checked, least_settle_margin);
     $display("regs bench: %0d failures, %0d error responses, %0d wait cycles, core phase %0.3f ns, fabric phase %0.3f ns",
@@ -1136,6 +1261,85 @@ module tb_regs;
   initial begin
     #2ms;
     $fatal(1, "time-out");
+  end
+
+  // event latency monitors, placed after the tests so that the tests keep
+  // their random sequences
+  always @(negedge core_rst_n or negedge fabric_rst_n) begin
+    enter_quarantine();
+  end
+
+  always @(posedge core_clk) begin
+    logic [2:0] inputs;
+    inputs = {ev_frame_in, ev_frame_bad, ev_result_out};
+    for (int counter = 0; counter < 3; counter++) begin
+      if (inputs[2 - counter] === 1'b1) begin
+        if (latency_quarantine || core_rst_n !== 1'b1 || fabric_rst_n !== 1'b1) begin
+          events_left_out++;
+          quarantine_activity = $realtime;
+        end else begin
+          counter_wait[counter].push_back(last_core_edge);
+        end
+      end
+    end
+    last_core_edge = $realtime;
+  end
+
+  // CLEAR_COUNTERS as seen on the bus: a write of bit 0 to CONTROL whose data
+  // phase ends with OKAY at this edge
+  bit          monitor_write_open = 1'b0;
+  logic [11:0] monitor_write_addr;
+
+  always @(posedge fabric_clk) begin
+    bit          clear;
+    realtime     edge_time;
+    int unsigned count;
+    int unsigned taken;
+    logic [2:0]  irq_bits;
+    edge_time = $realtime;
+    clear = monitor_write_open && ahb_hready === 1'b1 && ahb_hresp === 1'b0
+            && monitor_write_addr == CONTROL && ahb_hwdata[0] === 1'b1;
+    if (ahb_hready === 1'b1) begin
+      monitor_write_open = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1;
+      monitor_write_addr = ahb_haddr;
+    end
+    #0.1;
+
+    irq_bits = u_dut.registers[IRQ_STATUS >> 2][2:0];
+    for (int counter = 0; counter < 3; counter++) begin
+      count = u_dut.registers[(FRAMES_IN >> 2) + counter];
+      if (!latency_quarantine) begin
+        taken = clear ? count : count - counter_seen[counter];
+        if (!clear && count < counter_seen[counter]) begin
+          fail($sformatf("%s fell from %0d to %0d without a clear", COUNTER_NAMES[counter],
+                         counter_seen[counter], count));
+          taken = 0;
+        end else if (taken > counter_wait[counter].size()) begin
+          fail($sformatf("%s rose by %0d with %0d events pending", COUNTER_NAMES[counter],
+                         taken, counter_wait[counter].size()));
+          taken = counter_wait[counter].size();
+        end
+
+        // A bit that reads 0 when the counter shows the event must be set again.
+        repeat (taken) begin
+          irq_wait[counter].push_back(counter_wait[counter].pop_front());
+        end
+        if (irq_bits[irq_bit_of(counter)] === 1'b1) begin
+          while (irq_wait[counter].size() > 0) begin
+            record_latency(counter, irq_wait[counter].pop_front(), edge_time);
+          end
+        end
+      end
+      counter_seen[counter] = count;
+    end
+
+    // end of a quarantine
+    if (core_rst_n !== 1'b1 || fabric_rst_n !== 1'b1 || core_rst_sync_n !== 1'b1 || fabric_rst_sync_n !== 1'b1) begin
+      quarantine_activity = $realtime;
+    end
+    if (latency_quarantine && $realtime - quarantine_activity >= QUIET_CORE_CYCLES * core_period) begin
+      latency_quarantine = 1'b0;
+    end
   end
 
 endmodule
