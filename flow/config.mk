@@ -67,6 +67,8 @@ export IO_PLACER_V = M5
 
 # power grid
 export PDN_TCL = $(JADE_FLOW)/pdn.tcl
+export JADE_M5_OFFSET = 0.3
+export JADE_RAIL_VIA_ARGS =
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.08

@@ -14,12 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $::env(JADE_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# The via stacks from the rails up to each M5 strap take M4 tracks, and the
+# global router overflows where a strap column crosses a dense register file.
+# JADE_RAIL_VIA_ARGS can put the stacks' M3 and M4 pads on the tracks at
+# their minimum width.
+add_pdn_connect -grid core -layers {M2 M5} {*}$::env(JADE_RAIL_VIA_ARGS)
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 run the same way, so sparse M7 straps join them. They sit under

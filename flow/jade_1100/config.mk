@@ -19,3 +19,12 @@ export JADE_PIN_LIST = $(JADE_FLOW)/jade_1100/pins.tcl
 # Each memory's clock buffer is a BUFx12f, which drives a bank's two clock
 # pins with a sharp edge and brings them nearer the registers' arrival.
 export JADE_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# power grid
+# The rails' via stacks to the M5 straps take M4 tracks, and global routing
+# ended 11 gcell edges over, all on strap columns through the register files.
+# On-track stacks at minimum width on M3 and M4, and the straps moved half a
+# pitch so that no column runs through the middle of the output unit's
+# register file, leave none (record 'Overflow at the strap columns').
+export JADE_M5_OFFSET = 1.65
+export JADE_RAIL_VIA_ARGS = -ongrid {M3 M4} -min_width_layers {M3 M4}
