@@ -19,19 +19,19 @@ jade,wire_length_um,714748
 jade_1100,bench_estimate_interval_cycles,4445
 jade_1100,bench_matrix_cycles,8811
 jade_1100,bench_pivot_turnaround_cycles,3
-jade_1100,cell_area_um2,19052.2
+jade_1100,cell_area_um2,19064.4
 jade_1100,core_area_um2,28030.6
 jade_1100,die_area_um2,28773.8
 jade_1100,die_aspect_ratio,1.49981
 jade_1100,estimate_interval_ns,4040.51
 jade_1100,excepted_endpoints,11956
 jade_1100,exceptions,17
-jade_1100,hold_slack_ns,0.008554
+jade_1100,hold_slack_ns,0.008578
 jade_1100,matrix_ns,8009.2
 jade_1100,max_delays_ns,7.3155
 jade_1100,period_ns,0.909
-jade_1100,power_mw,107.946
-jade_1100,setup_slack_ns,0.026356
+jade_1100,power_mw,107.981
+jade_1100,setup_slack_ns,0.019251
 jade_1100,synth_cells,108979
 jade_1100,timed_endpoints,86470
-jade_1100,wire_length_um,711730
+jade_1100,wire_length_um,706032
