@@ -217,7 +217,7 @@ has not been made yet, the row says so.
        8,010 ns, the cycle counts of ``jade`` (4,445 and 8,811) at 0.909 ns.
      - Sign-off's goals ``estimate_interval_ns`` (at most 4,041) and
        ``matrix_ns`` (at most 8,010) on the grade's ``test=workload`` run
-       (run ``g-whole-1``: 4,040.5 ns and 8,009.2 ns, from 4,445 and 8,811
+       (run ``g-whole-2``: 4,040.5 ns and 8,009.2 ns, from 4,445 and 8,811
        cycles).
    * - R16
      - The die goals accepted any 3:2 die up to 28,780 um2 (3,846 sites by 513
@@ -230,7 +230,7 @@ has not been made yet, the row says so.
        ``flow/jade_1100/pins.tcl``, and the ``[frozen]`` table of
        ``signoff/jade_1100.toml`` holds pins, pin order and outline to that
        DEF.
-     - Sign-off's frozen and goals checks on the grade (run ``g-whole-1``: 0
+     - Sign-off's frozen and goals checks on the grade (run ``g-whole-2``: 0
        changes of pins, pin order and outline; die 207.738 x 138.510 um).
    * - R17
      - The reset lengths were derived at 0.952 ns only. From a random start
@@ -257,8 +257,8 @@ has not been made yet, the row says so.
        and the grade's power breakdown and drop in the integration notes. The
        3% drop is still judged in the block.
      - Sign-off's power and ir checks on the grade, and the power breakdown
-       from its run (run ``g-whole-1``: 107.9 mW at 0.909 ns, drop 2.26% and
-       2.14%; ``runs/power-breakdown-jade_1100.rst``).
+       from its run (run ``g-whole-2``: 108.0 mW at 0.909 ns, drop 2.43% and
+       2.19%; ``runs/power-breakdown-jade_1100.rst``).
    * - R19
      - Lever 5 of the plan edits ``rtl/``, from which ``jade`` also builds, so
        its signed-off DEF would no longer rebuild.
@@ -267,5 +267,6 @@ has not been made yet, the row says so.
        applies to a copy.
      - The grade needed no RTL change, so it has no patch. ``jade``'s final
        DEF SHA-256 stayed 393e5e53... after the grade's change to the
-       clock-tree script (record 'Closure of the 1.1 GHz grade'), and in the
-       clean ``make signoff`` of release 1.2 (run ``clean-4``).
+       clock-tree script (record 'Closure of the 1.1 GHz grade') and to the
+       grid script (record 'Overflow at the strap columns'), and in the clean
+       ``make signoff`` runs ``clean-4`` and ``clean-5``.

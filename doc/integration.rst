@@ -13,7 +13,7 @@ block.
 Figures name the run that made them. Run ``whole-5`` is the whole sign-off
 of jade's layout (SIGNOFF PASS), and the models' figures come from the
 hand-off views of that same layout. The 1.1 GHz grade ``jade_1100`` has a
-section of its own below, with the figures of its run ``g-whole-1``.
+section of its own below, with the figures of its run ``g-whole-2``.
 
 Outline and placement
 ---------------------
@@ -563,26 +563,30 @@ in absolute time, ``fabric_clk`` at 2.5 ns, scan shift at 10 ns and the clock
 uncertainties. Either grade fits the same slot. Its views are made by ``make
 LEVEL=jade_1100 views`` in ``build/jade_1100/views/`` under the same file
 names, and ``make check-views`` holds them to the grade's sign-off run
-``g-whole-1`` (all twelve corner and mode figures agree to 0.1 ps). What
-differs for the SoC:
+``g-whole-2`` (eleven of the twelve corner and mode figures agree to 0.1 ps,
+and hold at FF in shift reads 7.4 ps against sign-off's 8.6 ps). Inside the
+block the grade's grid differs from jade's: its M5 straps stand half a pitch
+further east and its rail via stacks are narrower (record 'Overflow at the
+strap columns'). The supply pins on M9 are the same. What differs for the
+SoC:
 
 * The core reset must last at least 11 core cycles at 909 ps, and an event
   may be lost in the 32 core cycles before a core reset (the JADE interface,
   section 'Speed grade 1.1 GHz'). The fabric reset stays at 11 fabric cycles.
 * The scan ports' functional budget is half the new period, 454.5 ps.
 * The power is the grade's own. On the sustained workload at SS, sign-off
-  gives 107.9 mW for one copy (run ``g-whole-1``): standard cells 29.4 mW
-  (internal 17.4, switching 8.9, leakage 3.1), the memories' Liberty power
+  gives 108.0 mW for one copy (run ``g-whole-2``): standard cells 29.4 mW
+  (internal 17.5, switching 8.8, leakage 3.2), the memories' Liberty power
   54.5 mW and the memory power that the specification states, 24.0 mW.
   Of the standard cells, the clock tree draws 6.3 mW, engine 0 6.1 mW, the
   covariance unit 5.9 mW, engine 1 5.7 mW and the output unit 3.7 mW
-  (``runs/power-breakdown-jade_1100.rst``). We suggest budgeting 107.9 mW for
+  (``runs/power-breakdown-jade_1100.rst``). We suggest budgeting 108.0 mW for
   each copy, about 171 mA at 0.63 V, and 432 mW for four.
-* The block's own static drop at that power is 2.26% on ``VDD`` (14.2 mV,
-  worst at ``u_bank5``) and 2.14% on ``VSS`` (13.5 mV), which leaves the SoC
-  0.74% (4.7 mV) and 0.86% (5.4 mV).
+* The block's own static drop at that power is 2.43% on ``VDD`` (15.3 mV,
+  worst at ``u_bank5``) and 2.19% on ``VSS`` (13.8 mV), which leaves the SoC
+  0.57% (3.6 mV) and 0.81% (5.1 mV).
 * The clock trees and the models differ, as the table gives (views of the
-  ``g-whole-1`` layout; insertion is the models' shortest and longest clock
+  ``g-whole-2`` layout; insertion is the models' shortest and longest clock
   path of ``core_clk``).
 
 .. list-table::
@@ -595,39 +599,39 @@ differs for the SoC:
      - Minimum period, ``core_clk`` (ps)
      - Minimum period, ``fabric_clk`` (ps)
    * - SS
-     - 285.2
-     - 368.8
-     - 178.3, 226.2
-     - 882.6
-     - 1,138.5
+     - 278.9
+     - 335.6
+     - 173.9, 211.1
+     - 889.7
+     - 1,179.1
    * - TT
-     - 201.2
-     - 265.1
-     - 138.0, 173.3
-     - 647.5
-     - 840.5
+     - 196.4
+     - 257.2
+     - 134.6, 159.4
+     - 652.2
+     - 860.5
    * - FF
-     - 155.1
-     - 209.2
-     - 115.8, 144.6
-     - 521.1
-     - 680.5
+     - 150.2
+     - 213.0
+     - 112.4, 134.6
+     - 522.9
+     - 686.9
 
 The input and output arcs are longer than jade's (254.6 and 228.3 ps at SS),
-and both still meet their budgets at 909 ps in sign-off. The longest path to
-``m_axis_tvalid`` at SS starts at the core reset synchroniser's last stage
-and runs through the synchronised reset's buffer tree to the gate that holds
-the output low in reset (arrival 634.9 ps with the clock's insertion, slack
-+88.0 ps against the 380 ps budget). The worst input path, from
-``s_axis_tvalid`` to the stream input's skid register, keeps +96.0 ps. The memories' clock
-pins now arrive with the registers (the longest clock path fell from 241.7 to
-226.2 ps at SS), because each memory has a strong clock buffer of its own
-(record 'Closure of the 1.1 GHz grade'). The grade leaves +26.4 ps of setup
-slack at SS and +8.6 ps of hold slack at FF beyond its uncertainties. Flat
-timing of four copies (run ``g-flat-top``) reads every copy's
-register-to-register slack equal to the block's, so that margin stays inside
-the copies, and its worst input port path reads -3.2 ps of hold at FF in func
-(``ahb_hwdata[19]``), for the reason given under Timing models.
+and both still meet their budgets at 909 ps in sign-off. The worst output
+path at SS runs from the core reset synchroniser's last stage through the
+synchronised reset's buffer tree to ``s_axis_tready`` (slack +104.0 ps), and
+the one to ``m_axis_tvalid`` keeps +131.2 ps (arrival 584.0 ps with the
+clock's insertion, against the 380 ps budget). The worst input path, from
+``s_axis_tvalid`` to the stream input's skid register, keeps +107.1 ps. The
+memories' clock pins arrive with the registers (longest clock path 211.1 ps
+at SS), because each memory has a strong clock buffer of its own (record
+'Closure of the 1.1 GHz grade'). The grade leaves +19.3 ps of setup slack at
+SS and +8.6 ps of hold slack at FF beyond its uncertainties. Flat timing of four
+copies (run ``g-flat-top-2``) reads every copy's register-to-register slack
+equal to the block's, so that margin stays inside the copies, and its worst
+input port path reads -3.4 ps of hold at FF in func (``ahb_hwdata[19]``), for
+the reason given under Timing models.
 
 Known limits and open items
 ---------------------------

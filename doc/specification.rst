@@ -392,7 +392,11 @@ after placement, in the register files' clusters above all.
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a
 2.7 um pitch (M5 crosses the macros' M4 pins and joins them), M7 straps every
 10.8 um where M6 and M8 run the same way, and M8 and M9 straps at a 10.8 um
-pitch. The block's supply pins are its M9 straps.
+pitch. The block's supply pins are its M9 straps. In the 1.1 GHz grade the
+M5 straps start 1.65 um from the core's edge instead of 0.3 um, and the via
+stacks from the rails to them sit on the M3 and M4 tracks at minimum width.
+The stacks' pads otherwise take enough M4 tracks that global routing
+overflows where a strap column crosses a register file.
 
 Clock tree
 ----------
@@ -441,7 +445,7 @@ nanoseconds as well as in cycles.
      - 32 core cycles
    * - Power at SS
      - 104.2 mW (run ``whole-5``)
-     - 107.9 mW (run ``g-whole-1``)
+     - 108.0 mW (run ``g-whole-2``)
 
 Everything else is that of ``jade``. The RTL, the memories, the two engines
 and the function are the same, and so are the cycle counts measured in the

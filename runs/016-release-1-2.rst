@@ -3,7 +3,9 @@ Release 1.2: both levels
 
 Release 1.2 carries ``jade`` at 1.05 GHz and its grade ``jade_1100`` at
 1.1 GHz. This record gives the runs that sign off both, the grade's DRC
-windows and the flat timing of four copies at a top.
+windows and the flat timing of four copies at a top. The grade's figures here
+are those of its first layout (commit cf3b399). Record 'Overflow at the strap
+columns' replaces that layout and gives the grade's present figures.
 
 jade signed off again
 ---------------------

@@ -575,3 +575,84 @@ that decided something.
      - 
      - ``016-release-1-2.rst``: no loss register to register in any corner
        or mode
+   * - ``g-p1`` to ``g-p5``
+     - d7bcf90 with padding (``g-p1`` to ``g-p4``) or M5 straps at 5.4 um (``g-p5``)
+     - GDS
+     - +11.5 to +22.1 (flow)
+     - 0
+     - +6.9 to +9.4 (flow)
+     - 5 to 17 edges, 1 track
+     - 0
+     -
+     - ``017-strap-columns.rst``: the overflow moves along the strap columns; dropped
+   * - ``g-p6`` to ``g-p8``
+     - d7bcf90 with rail via stacks on track (``g-p6``), at minimum width (``g-p7``), with padding (``g-p8``)
+     - GDS
+     - +10.7 to +15.2 (flow)
+     - 0
+     - +8.5 to +8.9 (flow)
+     - 6, 1 and 1 edges
+     - 0
+     -
+     - ``017-strap-columns.rst``: narrow stacks take 11 edges to 1; dropped
+   * - ``g-p10``
+     - ``g-p7`` with the M5 straps moved half a pitch
+     - GDS
+     - +13.1 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - 19,064
+     - ``017-strap-columns.rst``: no overflow after repair; kept (commit 706e34c)
+   * - ``g-whole-2``
+     - 706e34c (layout of 706e34c)
+     - sign-off, ``--record``
+     - +19.3
+     - 0
+     - +8.6
+     - 0 (flow)
+     - 0
+     - 19,064
+     - ``017-strap-columns.rst``: SIGNOFF PASS, 29 checks, 32 minutes; 108.0 mW, drop 2.43% and 2.19%
+   * - ``g-views-2``
+     - e5072ab
+     - ``make LEVEL=jade_1100 views check-views``
+     - +19.3
+     -
+     - +8.6 (+7.4 in shift)
+     -
+     -
+     -
+     - eleven of twelve figures equal ``g-whole-2``'s within 0.1 ps; hold at FF in shift 1.2 ps under sign-off's
+   * - ``regs-latency``
+     - 82a66ba
+     - register block bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - every event within 35 core cycles: worst 34.0 (0.909 ns) and 27.5 (0.952 ns); fails at a limit of 33
+   * - ``flat-top-negative``
+     - d7bcf90 (jade's views)
+     - ``make flat-top-negative``
+     -
+     -
+     -
+     -
+     -
+     -
+     - copy ``u_jade1``'s parasitics read twice and ``u_jade2`` left without: the annotation check fails, as it must (6 minutes after the views)
+   * - ``g-flat-top-2``
+     - e5072ab (the grade's views)
+     - flat timing of four copies
+     - +19.3
+     -
+     - +9.3 (copies), -3.4 (input port)
+     -
+     -
+     -
+     - ``017-strap-columns.rst``: no loss register to register in any corner
+       or mode

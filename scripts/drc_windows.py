@@ -33,11 +33,21 @@ def window_of(path):
     boxes = [cell.dbbox_per_layer(index) for index in layout.layer_indexes()]
     fitting = [box for box in boxes if not box.empty()
                and abs(box.width() - width) <= 2 and abs(box.height() - height) <= 2]
-    if not fitting:
-        sys.exit(f"FAIL {path}: no layer spans one window")
-    places = sorted(((int((box.center().x - left) // width), int((box.center().y - bottom) // height))
-                     for box in fitting))
-    column, row = places[len(places) // 2]
+    if fitting:
+        places = sorted(((int((box.center().x - left) // width), int((box.center().y - bottom) // height))
+                         for box in fitting))
+        column, row = places[len(places) // 2]
+    else:
+        # A window over a memory holds too little to fill it on any layer.
+        # Straps that cross it still give its column and its row. The tap cell
+        # that sign-off adds for the latch-up rule can lie outside the window,
+        # so layers under 1 um both ways are left out.
+        crossing = [box for box in boxes if not box.empty() and (box.width() >= 1 or box.height() >= 1)]
+        columns_seen = sorted(int((box.center().x - left) // width) for box in crossing if box.width() <= width + 2)
+        rows_seen = sorted(int((box.center().y - bottom) // height) for box in crossing if box.height() <= height + 2)
+        if not columns_seen or not rows_seen:
+            sys.exit(f"FAIL {path}: no layer spans one window, and no strap gives its column and row")
+        column, row = columns_seen[len(columns_seen) // 2], rows_seen[len(rows_seen) // 2]
     if not (0 <= column < columns and 0 <= row < rows):
         sys.exit(f"FAIL {path} lies outside the die")
     return column, row
