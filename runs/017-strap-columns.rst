@@ -214,3 +214,77 @@ reason record 'Release 1.2: both levels' gives: the top netlist has no wire
 from the top's port to the copy's pin. ``make flat-top-negative`` (run
 ``flat-top-negative``, on jade's views) was run as a make target for the
 first time and failed on the copy left without parasitics, as it must.
+
+DRC over every window
+---------------------
+
+The new layout has a new GDS (SHA-256 8708b594...), so every window had to be
+judged again. Sign-off's deck checks 59 of the die's 294 windows a run, drawn
+from the seed with a weight on the signal wires in each window (record 'DRC
+over the whole die'). As there, we computed that draw from the final DEF for
+seeds 1 to 100,000 before running any, and picked by greedy cover the 13
+seeds that reach the windows which ``g-whole-2`` leaves. Each ran as
+``signoff run signoff/jade_1100.toml --only drc --seed N -j 3 --out
+build/signoff-1100-drc2-sN``, two or three at a time, 14 to 16 minutes each.
+The windows judged are read from each run's own clipped GDS files by
+``scripts/drc_windows.py``, and every run gained as many new windows as the
+computed draw foretold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New windows
+     - Judged so far
+     - Markers in the rules that stock blocks break too (not judged)
+   * - ``g-whole-2`` (default seed)
+     - 59
+     - 59
+     - 62,899 in 10 rules
+   * - ``drc-s3360``, ``drc-s14750``, ``drc-s6806``
+     - 56, 47, 36
+     - 198
+     - 62,894 to 65,563
+   * - ``drc-s17846``, ``drc-s29277``, ``drc-s8797``
+     - 29, 21, 14
+     - 262
+     - 62,110 to 63,575
+   * - ``drc-s9020``, ``drc-s46230``, ``drc-s1483``
+     - 10, 7, 4
+     - 283
+     - 63,005 to 66,508
+   * - ``drc-s11411``, ``drc-s47680``, ``drc-s77423``, ``drc-s53405``
+     - 3, 3, 3, 2
+     - 294
+     - 62,690 to 64,057
+
+Every run passed its three items (GDS wires, GDS cells, the deck's 258
+rules), so no window holds a marker in a judged rule::
+
+    drc-s53405: 59 windows, 2 new, 294 judged so far
+    294 of 294 windows judged, 0 never drawn
+
+One clip of ``g-whole-2``, over the north-west input buffer, held no layer
+that fills a window, and the map script stopped on it. The script now takes
+such a clip's column and row from the straps that cross it, leaving out the
+tap cell that sign-off adds from outside the window. A clip with only a tap
+cell in it still fails.
+
+Before the grid changed, three more seeds ran on the first layout
+(``drc-s6110``, ``drc-s611`` and ``drc-s1870``, all passed). They are not
+counted, because that GDS is no longer the grade's. Three more were stopped
+when the GDS was rebuilt under them, and their folders were deleted.
+
+What was not checked
+--------------------
+
+- jade's grid is unchanged, so its one overflowing edge stays. We did not
+  try the grade's settings on jade, whose layout is released and would have
+  to be signed off again.
+- The 10 to 14 rules that stock blocks break too are counted and not judged,
+  as for jade. No run read the die in one piece.
+- We did not print the global router's capacity on the edges between the
+  strap columns, so the effect of the stacks is shown by the diagnosis with
+  the vias deleted and by the trials, not by a capacity map.
+- The grade's IR drop rose from 2.26% to 2.43%; we did not trace which pads
+  carry the extra drop.

@@ -656,3 +656,14 @@ that decided something.
      -
      - ``017-strap-columns.rst``: no loss register to register in any corner
        or mode
+   * - ``drc-s3360`` to ``drc-s53405`` (grade)
+     - e5072ab (layout of 706e34c)
+     - drc group, 13 seeds chosen by cover
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``017-strap-columns.rst``: with ``g-whole-2``, 294 of 294 windows
+       judged, all clean
