@@ -288,3 +288,21 @@ What was not checked
   the vias deleted and by the trials, not by a capacity map.
 - The grade's IR drop rose from 2.26% to 2.43%; we did not trace which pads
   carry the extra drop.
+
+Clean run
+---------
+
+``clean-5`` is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` from a
+clean clone of commit e5072ab, with an empty build folder and HOME. jade's
+half passed in 72 minutes (SIGNOFF PASS, 29 checks, 20 negative cases, final
+DEF 393e5e53...). The grade's half then stopped in its view extraction,
+because the machine's disk had filled with the trials' build folders::
+
+    Error: close for /work/clean5/build/jade_1100/views/work/final.odb failed: basic_ios::clear: iostream error
+
+We deleted the trials' folders, deleted the clone's half-written views, and
+resumed the clone with ``SIGNOFF_LEVELS=jade_1100``. It passed in 53 minutes:
+every own check, and SIGNOFF PASS with the release bars and 30 checks, the
+record among them. Its figures equal ``g-whole-2``'s and its final DEF is
+da889757.... The two GDS files differ from the main build's only in the
+header's time stamp (same size, first difference at byte 18 or 20).

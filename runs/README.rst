@@ -667,3 +667,16 @@ that decided something.
      -
      - ``017-strap-columns.rst``: with ``g-whole-2``, 294 of 294 windows
        judged, all clean
+   * - ``clean-5``
+     - e5072ab, clean clone
+     - ``make signoff``, release bars
+     - +21.6 / +19.3
+     - 0
+     - +8.9 / +8.6
+     - 1 edge / 0 (flow)
+     - 0
+     - 18,887 / 19,064
+     - SIGNOFF PASS for ``jade`` (29 checks) and ``jade_1100`` (30 checks),
+       every own check passed; the grade's half resumed in the same clone
+       after the disk filled (72 and 53 minutes); final DEFs 393e5e53... and
+       da889757...
