@@ -680,3 +680,13 @@ that decided something.
        every own check passed; the grade's half resumed in the same clone
        after the disk filled (72 and 53 minutes); final DEFs 393e5e53... and
        da889757...
+   * - ``ci-6``
+     - b07de4d, clean clone
+     - ``.ci/run`` with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - every step passed in 80 minutes, both flows through detailed routing
