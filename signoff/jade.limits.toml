@@ -113,3 +113,15 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.497
 max = 1.503
+
+# the released die (207.738 x 138.510 um), so that every base and revision
+# fits the SoC's slot for the block
+[[goal]]
+figure = "die_width_um"
+min = 207.73
+max = 207.75
+
+[[goal]]
+figure = "die_height_um"
+min = 138.50
+max = 138.52
