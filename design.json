@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/jade/config.mk",
     "sdc": [
       "constraints/jade_func.sdc"
     ]
