@@ -265,8 +265,10 @@ foreach target $targets {
   }
   dict lappend taken [$row_box yMin] [list $x0 $left]
 
-  set tie_lo [odb::dbNet_create $block "${group}_tie_lo"]
-  set tie_hi [odb::dbNet_create $block "${group}_tie_hi"]
+  # The tie nets are named apart from the tie cells, because a netlist reader
+  # refuses a cell and a wire of one name.
+  set tie_lo [odb::dbNet_create $block "${group}_low"]
+  set tie_hi [odb::dbNet_create $block "${group}_high"]
   [[dict get $cells tie_lo] findITerm L] connect $tie_lo
   [[dict get $cells tie_hi] findITerm H] connect $tie_hi
   dict for {kind inst} $cells {
