@@ -2,19 +2,20 @@
 
 NUM_ENGINES ?= 2
 
-# Levels: jade, the released block at 1.05 GHz, and jade_1100, its 1.1 GHz
-# speed grade in the same die and pins. LEVEL selects one; each builds in a
-# folder of its own. Both build from rtl/ as released: the grade needed no
-# RTL change, which would otherwise be a patch applied to a copy.
+# Levels: jade, the base at 1.05 GHz with spare cells; jade_eco1, revision
+# 1.1 made in metal alone on jade's routed database; and jade_1100, the 1.1
+# GHz grade of release 1.2 in the same die and pins. LEVEL selects one, and
+# each builds in a folder of its own. jade and jade_1100 build from rtl/.
+# jade_eco1's RTL and testbench are copies with the patches in eco/ applied.
 LEVEL ?= jade
-LEVELS := jade jade_1100
+LEVELS := jade jade_eco1 jade_1100
 ifeq ($(LEVEL),jade)
 BUILD := build
 DESIGN_FILE := design.json
 FUNC_SDC := constraints/jade_func.sdc
-FLOW_CONFIG := flow/config.mk
-FLOW_CONFIG_FILES := flow/config.mk
-LEVEL_INPUTS :=
+FLOW_CONFIG := flow/jade/config.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/jade/config.mk
+LEVEL_INPUTS := flow/pins_from_list.tcl flow/jade_1100/pins.tcl flow/spares.tcl
 else ifeq ($(LEVEL),jade_1100)
 BUILD := build/jade_1100
 DESIGN_FILE := designs/jade_1100.json
@@ -22,8 +23,16 @@ FUNC_SDC := constraints/jade_1100_func.sdc
 FLOW_CONFIG := flow/jade_1100/config.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/jade_1100/config.mk
 LEVEL_INPUTS := flow/pins_from_list.tcl flow/jade_1100/pins.tcl
+else ifeq ($(LEVEL),jade_eco1)
+BUILD := build/jade_eco1
+DESIGN_FILE := designs/jade_eco1.json
+FUNC_SDC := constraints/jade_func.sdc
+FLOW_CONFIG := flow/jade/config.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/jade/config.mk
+LEVEL_INPUTS :=
+EQ_REGISTER_MAP = $(FLOW_WORK)/reports/asap7/jade/base/eco1_registers.txt
 else
-$(error LEVEL is jade or jade_1100, not $(LEVEL))
+$(error LEVEL is jade, jade_eco1 or jade_1100, not $(LEVEL))
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 LEVEL_SUFFIX := $(if $(filter jade,$(LEVEL)),,-$(LEVEL))
@@ -60,7 +69,26 @@ PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl $(LEVEL_INPUTS)
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := tools/route_repair.tcl
 
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(NUM_ENGINES) $(RTL_FILES)))
+# revision 1.1 sources
+# The ECO level builds from copies of the RTL, the testbenches and their data,
+# with every patch in eco/ applied in order.
+ECO_SOURCES := build/jade_eco1/src
+ECO_PATCHES := eco/jade_regs.patch eco/jade_tb.patch eco/tb_regs.patch
+ECO_COPIED := rtl sim tb tests/bench tests/cases tests/regs tools/simulate
+ECO_SOURCES_DONE := $(if $(filter jade_eco1,$(LEVEL)),$(ECO_SOURCES)/applied)
+$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(STAMPS)/eco_sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r --parents $(ECO_COPIED) $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(NUM_ENGINES) $(RTL_FILES),$(ECO_SOURCES_DONE)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),,$(SYNTH_DIR)/jade.v))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),))
@@ -93,8 +121,13 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	  $(IMAGE_CMD) flow/layout_image.tcl
 	touch $@
 
+ifneq ($(LEVEL),jade_eco1)
 check-floorplan: $(STAMPS)/place.done
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/jade_placed.def flow/config.mk --netlist $(SYNTH_DIR)/jade.v
+else
+# The ECO level places nothing of its own, so its final layout is checked.
+check-floorplan: check-final-floorplan
+endif
 
 # the same rules on the final layout, with its utilization and SLVT share
 check-final-floorplan: $(STAMPS)/final.done
@@ -121,12 +154,39 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # fill, final report and GDS
 final: $(STAMPS)/final.done
 
+ifneq ($(LEVEL),jade_eco1)
 $(STAMPS)/final.done: $(STAMPS)/route.done
 	$(call flow_stage,finish,6_*)
 	JADE_DB=$(FLOW_RESULTS)/6_final.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) \
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/flow/jade.gds
 	touch $@
+else
+# The ECO level starts from the base's final database, so the base is built
+# first. The ECO script writes the database that the flow's final report and
+# GDS steps take, and the stage reruns when the base or the script changes.
+ECO_BASE := build/flow/results/asap7/jade/base
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory LEVEL=jade final
+
+$(eval $(call content_stamp,eco,flow/eco1.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc,,eco-base))
+
+$(STAMPS)/final.done: $(STAMPS)/eco.sum $(SYNTH_DIR)/jade.v
+	mkdir -p $(FLOW_RESULTS) $(BUILD)/flow
+	cd $(FLOW_RESULTS) && rm -f 6_* eco_base.*
+	cp $(ECO_BASE)/6_final.odb $(FLOW_RESULTS)/eco_base.odb
+	cp $(ECO_BASE)/6_final.sdc $(FLOW_RESULTS)/eco_base.sdc
+	cp $(SYNTH_DIR)/jade.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call FLOW_SCRIPT,flow/eco1.tcl) > $(BUILD)/flow/eco1.log 2>&1 || { tail -20 $(BUILD)/flow/eco1.log; exit 1; }
+	grep -E "^eco: [0-9]|DRT-0198|Number of violations" $(BUILD)/flow/eco1.log | tail -4
+	$(FLOW_MAKE) do-6_report do-gds
+	JADE_DB=$(FLOW_RESULTS)/6_final.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/flow/jade.gds
+	touch $@
+endif
 
 # ECO round on the routed database, into 7_eco.odb. ECO_EDITS names the edits
 # (by default setup and hold repair); ECO_SPEF_DIR may give sign-off's
@@ -182,7 +242,8 @@ test:
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= $(LEVELS)
-LEVEL_CHECKS_jade := check-negative
+LEVEL_CHECKS_jade := check-negative spare-inventory
+LEVEL_CHECKS_jade_eco1 := spare-inventory
 LEVEL_CHECKS_jade_1100 := released-layout
 .PHONY: signoff signoff-level released-layout
 signoff:
@@ -192,11 +253,21 @@ signoff-level: final check-floorplan check-final-floorplan check-scan check-xpro
   formal $(LEVEL_CHECKS_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The grade keeps the layout of release 1.2: its final DEF must still be the
+# released one, and its frozen pins are held to jade's final DEF.
+RELEASED_GRADE_DEF_SHA256 := da889757e1e363e7dd3a7695e7c39833b244f239b77a3855cb2830ab81fa2e93
 released-layout:
+	echo "$(RELEASED_GRADE_DEF_SHA256)  $(BUILD)/flow/jade_final.def" | sha256sum --check
 	$(MAKE) --no-print-directory LEVEL=jade final
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
+
+# spare cells by group and type, held to the base's places and masters
+.PHONY: spare-inventory
+SPARE_INVENTORY := runs/spare-inventory$(LEVEL_SUFFIX).csv
+spare-inventory: $(STAMPS)/final.done
+	$(PYTHON) scripts/spare_inventory.py $(BUILD)/flow/jade_final.def --base build/flow/jade_final.def --csv $(SPARE_INVENTORY)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(STAMPS)

@@ -18,6 +18,9 @@ UNITS = [
     ("output unit", re.compile(r"u_out\."), 0xD55E00),
     ("register block", re.compile(r"u_regs\."), 0x0072B2),
 ]
+SPARE_NAME = re.compile(r"^(spare_(?:g|regs)\d+)_")
+SPARE_COLOURS = {"core": 0x009E73, "regs": 0x0072B2, "used": 0xD55E00}
+SPARE_LEGEND = {"core": "spare group, core_clk", "regs": "spare group, fabric_clk", "used": "spare cell in use"}
 OTHER_NAME = "clock tree, other"
 OTHER_COLOUR = 0xB8B8B8
 MACRO_MASTERS = ("fakeram_256x64", "fakeregfile_32x46")
@@ -141,6 +144,8 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell sizes, repeated")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--spares", action="store_true",
+                        help="draw the logic in grey and the spare groups in colour, used spare cells in red")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -162,7 +167,11 @@ def main():
         layer_colours.append((index, colour, hollow))
         return index
 
-    unit_layers = [new_layer(colour) for _, _, colour in UNITS]
+    if args.spares:
+        unit_layers = [new_layer(0xD8D8D8) for _ in UNITS]
+    else:
+        unit_layers = [new_layer(colour) for _, _, colour in UNITS]
+    spare_layers = {kind: new_layer(colour) for kind, colour in SPARE_COLOURS.items()}
     other_layer = new_layer(OTHER_COLOUR)
     macro_layers = [new_layer(blend(colour, 0xFFFFFF, 0.55)) for _, _, colour in UNITS]
     outline_layer = new_layer(0x000000, hollow=True)
@@ -178,8 +187,18 @@ def main():
     # cells and memories
     counts = collections.Counter()
     missing = set()
+    spare_groups = {}
+    used = used_spares(args.def_file) if args.spares else set()
     for name, master, x, y, orient in components:
         if PHYSICAL_MASTERS.match(master):
+            continue
+        group = SPARE_NAME.match(name)
+        if args.spares and group and master in sizes:
+            width, height = sizes[master]
+            box = spare_groups.get(group.group(1), db.DBox())
+            spare_groups[group.group(1)] = box + db.DBox(x, y, x + width, y + height)
+            if name in used:
+                top.shapes(spare_layers["used"]).insert(db.DBox(x, y, x + width, y + height).enlarged(0.8, 0.8))
             continue
         if master not in sizes:
             missing.add(master)
@@ -199,6 +218,12 @@ def main():
         top.shapes(other_layer if unit is None else unit_layers[unit]).insert(box)
     if missing:
         sys.exit(f"placement_picture: no LEF size for {sorted(missing)[:5]}")
+
+    # Each spare group is drawn as a frame a little larger than its row, so
+    # that it shows at the picture's scale.
+    for group, box in spare_groups.items():
+        kind = "regs" if group.startswith("spare_regs") else "core"
+        top.shapes(spare_layers[kind]).insert(box.enlarged(0.6, 0.9))
 
     # outline and pins
     top.shapes(outline_layer).insert(db.DBox(die_x0, die_y0, die_x1, die_y1))
@@ -228,8 +253,12 @@ def main():
     label("clocks, resets, scan", die_x0, die_y0 - 6.5)
 
     # legend under the outline
-    entries = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
-    entries.append((OTHER_NAME, other_layer))
+    if args.spares:
+        entries = [(SPARE_LEGEND[kind], layer) for kind, layer in spare_layers.items()]
+        entries.append(("logic", unit_layers[0]))
+    else:
+        entries = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
+        entries.append((OTHER_NAME, other_layer))
     x = die_x0
     y = die_y0 - 15
     for name, layer in entries:
@@ -264,6 +293,25 @@ def main():
     print(f"placement picture {args.png_file}: {args.width} x {height} px, {sum(counts.values())} cells, "
           f"{named} placed by name, {counts[None]} in no unit")
     print("cells by unit: " + ", ".join(f"{name} {counts[index]}" for index, (name, _, _) in enumerate(UNITS)))
+
+
+def used_spares(path):
+    """Spare cells that a metal change has taken: a gate that drives a net, or a
+    flop whose D no longer comes from its group's tie."""
+    with open(path) as handle:
+        text = handle.read()
+    used = set()
+    for statement in section(text, "NETS").split(";"):
+        head = statement.split("+", 1)[0].split(None, 2)
+        if len(head) < 3 or head[0] != "-":
+            continue
+        for component, pin in CONNECTION.findall(head[2]):
+            group = SPARE_NAME.match(component)
+            if not group:
+                continue
+            if pin == "Y" or (pin == "D" and head[1] != group.group(1) + "_low"):
+                used.add(component)
+    return used
 
 
 def blend(colour, other, share):

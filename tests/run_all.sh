@@ -27,6 +27,12 @@ add unit_regs "bash tests/regs/run.sh"
 # block testbench, every run
 add bench "bash tests/bench/run.sh"
 
+# revision 1.1: the register bench and the block testbench on the ECO level's
+# patched copies
+add eco_sources "make --no-print-directory LEVEL=jade_eco1 eco-sources"
+add unit_regs_eco1 "bash build/jade_eco1/src/tests/regs/run.sh"
+add bench_eco1 "bash build/jade_eco1/src/tests/bench/run.sh"
+
 passed=0
 failed=0
 known=0

@@ -220,6 +220,47 @@ done
 expect growth-missing-stage "ERROR cell growth: missing .*5_route.odb" \
   make --no-print-directory report-cell-growth GROWTH_RESULTS=$work/growth_results
 
+# revision 1.1: each bad design in eco/negative, on a copy of the ECO level's
+# patched sources, must fail the bench that checks it
+make --no-print-directory LEVEL=jade_eco1 eco-sources > "$work/eco_sources.log" 2>&1 \
+  || { echo "NEGATIVE FAIL: revision 1.1 sources were not made, see $work/eco_sources.log"; exit 1; }
+eco_copy() {
+  local copy="$work/eco_$1"
+  rm -rf "$copy"
+  cp -r build/jade_eco1/src "$copy"
+  patch -s -p1 -d "$copy" < "eco/negative/$1.patch" || { echo "NEGATIVE FAIL: eco/negative/$1.patch does not apply"; exit 1; }
+  echo "$copy"
+}
+copy=$(eco_copy ready_early)
+expect eco-bench-ready-early "^ready +FAIL" bash "$copy/tests/bench/run.sh" ready
+declare -A regs_messages=(
+  [regs_ready_early]="IRQ_STATUS READY 1, expected 0, STATUS 10 then 10"
+  [regs_ready_on_rise]="IRQ_STATUS READY 1, expected 0"
+  [regs_ready_clear_wins]="IRQ_STATUS READY 0, expected 1"
+  [regs_ready_clear_unread]="IRQ_STATUS READY 1, expected 0"
+  [regs_enable_unread]="IRQ_ENABLE bit 3 0, expected 1"
+  [regs_irq_without_ready]="irq 0, expected 1"
+  [regs_ready_unmasked]="irq 1, expected 0"
+  [regs_reserved_bit]="reserved bits set"
+  [regs_irq_status_read_only]="response 1, expected 0"
+  [regs_frame_in_lost]="IRQ_STATUS after events reads"
+)
+for bad in "${!regs_messages[@]}"; do
+  copy=$(eco_copy "$bad")
+  expect "eco-$bad" "${regs_messages[$bad]}" bash "$copy/tests/regs/run.sh"
+done
+
+# spare inventory: a spare cell moved in a copy of the ECO's DEF
+if [[ -s build/jade_eco1/flow/jade_final.def ]]; then
+  awk '!done && /^ *- spare_regs[0-9]+_nand_a / { sub(/\( [0-9]+ /, "( 54 "); done = 1 } { print }' \
+    build/jade_eco1/flow/jade_final.def > "$work/spare_moved.def"
+  expect spare-moved "FAIL spare_regs[0-9]+_nand_a changed" \
+    python3 scripts/spare_inventory.py "$work/spare_moved.def" --base build/flow/jade_final.def
+else
+  summary+=("MISSED               spare-moved (no ECO layout; run make LEVEL=jade_eco1 final first)")
+  missed=$((missed + 1))
+fi
+
 printf '%s\n' "${summary[@]}"
 if [[ $missed -ne 0 ]]; then
   echo "NEGATIVE FAIL: $missed checks passed a bad input"
