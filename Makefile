@@ -181,6 +181,7 @@ $(STAMPS)/final.done: $(STAMPS)/eco.sum $(SYNTH_DIR)/jade.v
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(call FLOW_SCRIPT,flow/eco1.tcl) > $(BUILD)/flow/eco1.log 2>&1 || { tail -20 $(BUILD)/flow/eco1.log; exit 1; }
 	grep -E "^eco: [0-9]|DRT-0198|Number of violations" $(BUILD)/flow/eco1.log | tail -4
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(FLOW_MAKE) do-6_report do-gds
 	JADE_DB=$(FLOW_RESULTS)/6_final.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) \
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl
@@ -228,6 +229,12 @@ PLACEMENT_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 placement-picture: $(STAMPS)/final.done
 	$(PYTHON) scripts/placement_picture.py $(PLACEMENT_DEF) $(PLACEMENT_PICTURE) $(addprefix --lef ,$(PLACEMENT_LEFS))
+
+# the committed picture of the spare groups, with the cells a change has taken
+.PHONY: spare-picture
+SPARE_PICTURE ?= doc/spares$(LEVEL_SUFFIX).png
+spare-picture: $(STAMPS)/final.done
+	$(PYTHON) scripts/placement_picture.py $(PLACEMENT_DEF) $(SPARE_PICTURE) $(addprefix --lef ,$(PLACEMENT_LEFS)) --spares
 
 # tests: model self-tests, unit benches and every run of the block testbench
 test:

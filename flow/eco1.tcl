@@ -237,23 +237,10 @@ rewire_d {u_regs.u_bus.rdata_q[16]$_DFFE_PP_} bit16_old bit16_d
 gate bit16_old_n inv  [list A bit16_old] bit16_old_n
 gate bit16_d     nand [list A bit16_old_n B bit16_load_n] bit16_d
 
-# The cells taken and their groups' ties are held again, so that a later
-# repair leaves them as they are.
-foreach name [dict keys $used] {
-  set inst [$block findInst $name]
-  $inst setDoNotTouch 1
-  regexp {^(spare_[a-z]+[0-9]+)_} $name -> group
-  foreach tie [list ${group}_low ${group}_high] {
-    set net [$block findNet $tie]
-    if {$net ne "NULL"} { $net setDoNotTouch 1 }
-  }
-}
-
 # routing
 # The changed nets lose their wires and are routed again. Fill stays, so the
 # router works round it.
 puts "eco: [dict size $used] spare cells used, [dict size $changed] nets changed"
-set lengths {}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -273,6 +260,18 @@ foreach name [lsort [dict keys $used]] { puts "eco: used $name" }
 set report [open $::env(REPORTS_DIR)/eco1_registers.txt w]
 foreach entry $registers { puts $report [join $entry " "] }
 close $report
+
+# The cells taken and their groups' ties are held again, once they are routed,
+# so that a later repair leaves them as they are.
+foreach name [dict keys $used] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  regexp {^(spare_[a-z]+[0-9]+)_} $name -> group
+  foreach tie [list ${group}_low ${group}_high] {
+    set net [$block findNet $tie]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+  }
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

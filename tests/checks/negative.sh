@@ -250,16 +250,11 @@ for bad in "${!regs_messages[@]}"; do
   expect "eco-$bad" "${regs_messages[$bad]}" bash "$copy/tests/regs/run.sh"
 done
 
-# spare inventory: a spare cell moved in a copy of the ECO's DEF
-if [[ -s build/jade_eco1/flow/jade_final.def ]]; then
-  awk '!done && /^ *- spare_regs[0-9]+_nand_a / { sub(/\( [0-9]+ /, "( 54 "); done = 1 } { print }' \
-    build/jade_eco1/flow/jade_final.def > "$work/spare_moved.def"
-  expect spare-moved "FAIL spare_regs[0-9]+_nand_a changed" \
-    python3 scripts/spare_inventory.py "$work/spare_moved.def" --base build/flow/jade_final.def
-else
-  summary+=("MISSED               spare-moved (no ECO layout; run make LEVEL=jade_eco1 final first)")
-  missed=$((missed + 1))
-fi
+# spare inventory: a spare cell moved in a copy of the base's DEF
+awk '!done && /^ *- spare_regs[0-9]+_nand_a / { sub(/\( [0-9]+ /, "( 54 "); done = 1 } { print }' \
+  build/flow/jade_final.def > "$work/spare_moved.def"
+expect spare-moved "FAIL spare_regs[0-9]+_nand_a changed" \
+  python3 scripts/spare_inventory.py "$work/spare_moved.def" --base build/flow/jade_final.def
 
 printf '%s\n' "${summary[@]}"
 if [[ $missed -ne 0 ]]; then
