@@ -11,9 +11,13 @@ JADE interface, and the JADE block specification covers the inside of the
 block.
 
 Figures name the run that made them. Run ``whole-5`` is the whole sign-off
-of jade's layout (SIGNOFF PASS), and the models' figures come from the
-hand-off views of that same layout. The 1.1 GHz grade ``jade_1100`` has a
-section of its own below, with the figures of its run ``g-whole-2``.
+of jade's layout in release 1.2 (SIGNOFF PASS), and the models' figures come
+from the hand-off views of that same layout. The 1.1 GHz grade ``jade_1100``
+has a section of its own below, with the figures of its run ``g-whole-2``.
+Since release 1.2, ``jade`` is rebuilt as a base with spare cells in the same
+die and pins, and revision 1.1 of the block is the level ``jade_eco1``, a
+metal-only change of that base (sections Revision 1.1 and Spare cells). Their
+own figures stand in their run records.
 
 Outline and placement
 ---------------------
@@ -130,7 +134,8 @@ in R0. Chain 15 is the only scan chain on ``fabric_clk``.
      - x 125.0 to 135.6
      - ``fabric_clk``
    * - north
-     - ``ahb_htrans[0]``, ``ahb_hwdata[7:3]`` (not read by the block)
+     - ``ahb_htrans[0]``, ``ahb_hwdata[7:3]`` (only ``ahb_hwdata[3]`` is
+       read, from revision 1.1 on)
      - in
      - M5
      - x 0.8 to 1.3
@@ -172,9 +177,14 @@ in R0. Chain 15 is the only scan chain on ``fabric_clk``.
      - x 126.6, 128.9
      - ``fabric_clk``
 
-The six inputs that the block does not read were placed at the west end of the
-north edge, away from the rest of the register port. They must still be
-connected, to the bus or to a tie.
+Revision 1.0 reads none of these six inputs, so they were placed at the west
+end of the north edge, away from the rest of the register port. Revision 1.1
+reads ``ahb_hwdata[3]``, whose pin stays where the released pin list puts it,
+about 190 um of wire from the register block. Every ``ahb_hwdata`` bit and
+``ahb_htrans[0]`` must be wired to the bus, never tied, because a later
+revision may read any of them and a metal change inside the block cannot reach
+the SoC's wiring. With ``ahb_hwdata[3]`` tied low, revision 1.1 could never
+set ``IRQ_ENABLE[3]`` or clear ``IRQ_STATUS[3]``.
 
 Power
 -----
@@ -399,7 +409,9 @@ scanned, because they have an asynchronous reset.
      - 277
      - inverted
 
-A full load of the longest chain takes 1,380 shift cycles, 13.8 us.
+A full load of the longest chain takes 1,380 shift cycles, 13.8 us. The base
+with spare cells adds its spare flip-flops to these chains (section Spare
+cells).
 
 Timing models
 -------------
@@ -633,6 +645,187 @@ equal to the block's, so that margin stays inside the copies, and its worst
 input port path reads -3.4 ps of hold at FF in func (``ahb_hwdata[19]``), for
 the reason given under Timing models.
 
+Revision 1.1
+------------
+
+Revision 1.1 adds one interrupt, ``READY``, which tells software when the
+core has left a reset and holds the configuration, so that software need not
+poll ``STATUS``. ``IRQ_STATUS[3]`` reads 1 from the cycle after ``STATUS``
+first reads zero again. It is cleared by writing 1 and enabled into ``irq``
+by ``IRQ_ENABLE[3]``. ``STATUS`` leaves zero after a fabric reset, during and
+after a core reset, and for up to 20 fabric cycles after a ``CONFIG`` write,
+so ``READY`` rises once after each. ``VERSION`` reads 0x0101_0002 (minor 1)
+in place of 0x0100_0002. The pins, port budgets, resets, streams and the other
+registers are those of revision 1.0. The JADE interface gives the full
+behaviour (sections Register map, Interrupt and 'Where requests meet').
+
+Software changes the configuration once ``STATUS`` reads zero. It clears
+``READY`` by writing 0x0000_0008 to ``IRQ_STATUS``, writes ``CONFIG`` and
+waits for the interrupt, after which every frame whose first word is accepted
+uses the new configuration. After a core reset, ``READY`` marks the point at
+which the stream input takes words again. A fabric reset clears
+``IRQ_ENABLE``, so software sets bit 3 again and then takes the interrupt,
+which comes at once if ``READY`` is already set. Driver code that must also
+run on revision 1.0 reads the minor number of ``VERSION`` first, because bit
+3 is reserved there and never set.
+
+The level ``jade_eco1`` is the layout that carries revision 1.1. It is the
+base ``jade`` changed in metal alone, so it has the same cells in the same
+places, the same die, pins and supply straps, and the same targets. It fits
+the same slot, and ``make LEVEL=jade_eco1 views`` writes its hand-off views
+under the same file names in ``build/jade_eco1/views/``. ``jade`` and
+``jade_1100`` stay at revision 1.0.
+
+Spare cells
+-----------
+
+The base, level ``jade``, carries 1,312 spare cells, about 1.1% of its cells,
+so that later changes can be made in metal alone. They stand in 82 groups of
+one mix of 16 LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+   * - ``INVx2``
+     - 2
+   * - ``INVx4``
+     - 1
+   * - ``BUFx2``
+     - 1
+   * - ``BUFx4``
+     - 1
+   * - ``NAND2x1``
+     - 2
+   * - ``NOR2x1``
+     - 2
+   * - ``AOI22x1``
+     - 1
+   * - ``OAI22x1``
+     - 1
+   * - ``XOR2x1``
+     - 1
+   * - ``SDFHx1`` (scan flip-flop)
+     - 2
+   * - ``TIELOx1``
+     - 1
+   * - ``TIEHIx1``
+     - 1
+
+74 groups lie on a 20 um grid over the standard-cell area. Inside the boxes
+of the two engines' sequencers and the output unit's frame control, where a
+functional change is most likely, a second grid offset by half a pitch doubles
+the density. The other 8 groups stand over the register block. That pool was
+sized from revision 1.1 rather than from the grid, and holds at least twice
+each cell type that revision 1.1 takes, so that the next change there still
+finds spares. Groups on ``core_clk`` are named ``spare_gNNN`` and those over
+the register block ``spare_regsNNN``, and each cell adds its type to the
+group's name (``spare_regsNNN_nand_a``, for example).
+
+Every logic input is tied to a tie cell of its own group, NAND, AOI and XOR
+inputs to the ``TIEHI`` and the rest, the flip-flops' D included, to the
+``TIELO``. A metal change takes an input over by moving it off its tie. The
+outputs are left open. The flip-flops take the ungated root of their domain's
+clock, ``core_clk``, or ``fabric_clk`` over the register block. Each is
+spliced into the scan chain of the nearest flip-flop of its domain, right
+after it and on its scan enable net, so the 16 spare flip-flops on
+``fabric_clk`` are in chain 15 and the other 148 in chains 0 to 14. The
+groups are placed after global placement and held FIRM, each in one row.
+Their gates and tie nets are dont_touch, so repair never sizes, moves or
+removes them. The grade ``jade_1100`` has no spares.
+
+Revision 1.1 took these cells from the register block's groups, and the core
+groups are all still free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Register block's groups
+     - Revision 1.1 took
+     - Left
+   * - ``NAND2x1``
+     - 16
+     - 8
+     - 8
+   * - ``NOR2x1``
+     - 16
+     - 6
+     - 10
+   * - ``INVx2``, ``INVx4``
+     - 24
+     - 8
+     - 16
+   * - ``AOI22x1``
+     - 8
+     - 2
+     - 6
+   * - ``OAI22x1``
+     - 8
+     - 1
+     - 7
+   * - ``SDFHx1``
+     - 16
+     - 3
+     - 13
+   * - ``BUFx2``, ``BUFx4``
+     - 16
+     - 0
+     - 16
+   * - ``XOR2x1``
+     - 8
+     - 0
+     - 8
+
+The inventory by group and type, with each group's place and clock, is in
+``runs/spare-inventory.csv`` for the base and
+``runs/spare-inventory-jade_eco1.csv`` after revision 1.1. ``make
+spare-inventory`` writes it for the level in hand and fails if any spare cell
+has moved, changed its master or gone since the base.
+
+The base also takes the grade's grid inside the block (section 'The 1.1 GHz
+grade') and places its pins from the released pin list, so the die, every
+pin and the M9 supply straps stay where release 1.2 has them.
+
+The next metal change
+---------------------
+
+A later revision is made as revision 1.1 was, on the routed database of the
+level that it changes. The RTL and testbench changes go into a new patch in
+``eco/``, which make applies to copies in the new level's build folder, while
+``rtl/`` stays as it is so that ``jade`` still rebuilds. A script like
+``flow/eco1.tcl`` makes the change. It names each new gate by its type and the
+nets that it taps, takes the free spare of that type nearest the flip-flops
+that the change feeds, and reconnects pins only. It then destroys the wires of
+every changed net and routes them again incrementally, and the flow's final
+report and GDS steps write the new database, DEF and GDS. The new level's
+sign-off configuration has a ``[frozen]`` table and the goals of no cell
+added, removed, moved or resized, and sign-off proves its netlist equivalent
+to the newly synthesized RTL.
+
+A few things in ``flow/eco1.tcl`` need care when it is copied:
+
+* The nets that it taps in the base carry the names that synthesis gave them
+  (``_045683_``, the write strobe of ``IRQ_STATUS``, for example), and these
+  change whenever the base is synthesized again. Repair may also resize a
+  driver or put an inverter pair into a net, so that the named net carries
+  the other polarity. The script checks each net against its driver's cell
+  type and inputs and stops on a mismatch, so names must be read from the
+  netlist of the database being changed.
+* Spare cells and their tie nets are dont_touch, which bars a metal change
+  too, so the script clears the flag on the cells that it takes and on their
+  nets.
+* A spare flip-flop keeps its clock, scan input and scan enable, and only its
+  D leaves the tie. Its QN is still the next link of its chain and also feeds
+  the new logic, so neither the clock tree nor the chains change. Because the
+  spares are ungated, a flip-flop behind a clock gate in the RTL becomes a
+  spare that holds its value through logic (the ``IRQ_ENABLE[3]`` bit is
+  one), and equivalence reads that as an enable.
+* The script draws on the register block's groups only. A change elsewhere
+  takes ``spare_g`` groups near its logic, and the inventory of the level it
+  starts from shows what is free.
+
 Known limits and open items
 ---------------------------
 
@@ -646,7 +839,8 @@ Known limits and open items
      - 5.2 mV on ``VDD`` and 5.9 mV on ``VSS`` down to the M9 straps (run
        ``whole-5``)
    * - Hold margin at FF is small, and input ports lose their pin wire in
-       flat timing at a top.
+       flat timing at a top. In revision 1.1 that includes the wire of
+       ``ahb_hwdata[3]``, about 190 um from its pin to the register block.
      - +8.9 ps at FF in the block and in every copy flat (run ``flat-top``,
        register to register); input paths read up to 13.0 ps less hold flat
        (``ahb_hwdata[29]``, -4.1 ps at FF in func)
@@ -669,6 +863,10 @@ Known limits and open items
    * - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints
        of its own, so at-speed capture has not been timed.
      - only ``func`` and ``shift`` are constrained
+   * - Revision 1.1 exists at 1.05 GHz only. The grade keeps the layout of
+       release 1.2, with revision 1.0 and no spare cells, and carrying both
+       to the grade is a later change.
+     - ``jade_1100`` reads ``VERSION`` 0x0100_0002 and has no ``READY``
    * - No SoC top has been built with the block, so the halo and the grid
        connection from the Pad layer are untried. Flat timing ran at a small
        top of four copies with ideal top wires only.

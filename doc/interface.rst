@@ -7,6 +7,10 @@ a 32-bit AHB-Lite register port with one interrupt. Both streams run on
 ``core_clk``. The register port and the interrupt run on ``fabric_clk``, which
 is asynchronous to it. The testbench is written from this page.
 
+This page describes revision 1.1 of the block, which the level ``jade_eco1``
+carries. Revision 1.0 (the levels ``jade`` and ``jade_1100``) differs only in
+the register bits named under Register map.
+
 Ports
 -----
 
@@ -159,6 +163,14 @@ Every output comes from a flip-flop. ``s_axis_tready``, ``m_axis_tvalid``,
 ``ahb_hreadyout`` and ``ahb_hresp`` also pass through a gate that pulls them
 low as soon as their domain's reset is asserted.
 
+Every bit of ``ahb_hwdata`` and ``ahb_htrans[0]`` must be wired to the bus and
+never tied, even where the revision in hand ignores it. Revision 1.1 does not
+read ``ahb_htrans[0]`` or ``ahb_hwdata[7:4]``, and revision 1.0 does not read
+``ahb_hwdata[3]`` either, but a later revision may read any of them, and a
+metal change inside the block cannot reach the SoC's wiring. With
+``ahb_hwdata[3]`` tied low, for example, revision 1.1 could never set
+``IRQ_ENABLE[3]`` or clear ``IRQ_STATUS[3]``.
+
 Channel-estimate stream
 -----------------------
 
@@ -192,8 +204,8 @@ bits read as 0 and ignore writes. Every offset not listed is unmapped.
    * - 0x004
      - ``VERSION``
      - RO
-     - 0x0100_0002
-     - [31:24] major 1, [23:16] minor 0, [7:0] engine count (2 here)
+     - 0x0101_0002
+     - [31:24] major 1, [23:16] minor 1, [7:0] engine count (2 here)
    * - 0x008
      - ``CONTROL``
      - RW
@@ -210,13 +222,13 @@ bits read as 0 and ignore writes. Every offset not listed is unmapped.
      - ``IRQ_STATUS``
      - RW1C
      - 0x0000_0000
-     - [2] ``FRAME_IN``, [1] ``FRAME_BAD``, [0] ``RESULT_OUT``. A bit is set
-       by its event and cleared by writing 1.
+     - [3] ``READY``, [2] ``FRAME_IN``, [1] ``FRAME_BAD``,
+       [0] ``RESULT_OUT``. A bit is set by its event and cleared by writing 1.
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
      - 0x0000_0000
-     - [2:0] enables, bits as in ``IRQ_STATUS``
+     - [3:0] enables, bits as in ``IRQ_STATUS``
    * - 0x018
      - ``STATUS``
      - RO
@@ -248,6 +260,11 @@ bits read as 0 and ignore writes. Every offset not listed is unmapped.
      - 0x0000_0000
      - [3:0] the largest pivot turnaround of any engine since the core reset
 
+In revision 1.0 ``VERSION`` reads 0x0100_0002 (minor 0), and bit 3 of
+``IRQ_STATUS`` and of ``IRQ_ENABLE`` is reserved and reads 0. Bits [31:4] of
+both registers are reserved in either revision. Software can therefore tell
+from the minor number whether ``READY`` exists.
+
 ``CONFIG`` fields go to the core as one word, and the frame tag takes them when
 a frame's first word is accepted. ``MAX_PATHS`` is 1 to 4. A write of 0 stores
 1, and a write of 5 to 7 stores 4, so the register reads back the value in use.
@@ -263,9 +280,10 @@ configuration. With the core out of reset it falls within 20 fabric cycles of
 the end of the write's data phase. When both bits read 0, the core holds the
 value of ``CONFIG`` and ``cfg_valid`` is high.
 
-The three counters wrap at 2^32. Each event reaches its counter and its
-``IRQ_STATUS`` bit within 35 core cycles, and ``MATRIX_CYCLES`` and
-``MAX_TURNAROUND`` follow the engines within the same time. A core reset sets
+The three counters wrap at 2^32. Each counted event reaches its counter and
+its ``IRQ_STATUS`` bit (bits 2 to 0) within 35 core cycles, and
+``MATRIX_CYCLES`` and ``MAX_TURNAROUND`` follow the engines within the same
+time. A core reset sets
 both figures back to 0, and the registers show that within the same time after
 the release.
 
@@ -327,6 +345,54 @@ pair remains. It is a level, cleared by writing 1 to the status bits or by a
 fabric reset. A fabric reset clears it on the first fabric edge after the
 assertion.
 
+Ready event
+~~~~~~~~~~~
+
+``READY`` (``IRQ_STATUS[3]``) tells software, without polling, that
+``STATUS`` has returned to zero, so the core is out of reset and holds the
+value of ``CONFIG``. A flip-flop of the register block holds whether
+``STATUS`` was non-zero in the previous fabric cycle, and the event is that
+flip-flop set while ``STATUS`` now reads zero. ``READY`` therefore reads 1
+from the cycle after the first cycle in which ``STATUS`` reads zero, which is
+the second cycle after the last non-zero one. With ``IRQ_ENABLE[3]`` set,
+``irq`` rises one cycle after that. For example, if a read of ``STATUS`` is
+the first to return zero and a read of ``IRQ_STATUS`` follows it back to back,
+the second read finds ``READY`` set.
+
+In normal operation ``STATUS`` leaves zero only on a ``CONFIG`` write.
+``CONFIG_PENDING`` is then high until the core holds the new word, for at most
+20 fabric cycles with the core out of reset, and ``READY`` is set once when it
+falls.
+
+``STATUS`` also leaves zero at each reset, so ``READY`` is set once after
+each:
+
+* A fabric reset clears ``READY`` and ``IRQ_ENABLE[3]`` with the other
+  registers. After the release ``STATUS`` reads ``CONFIG_PENDING`` until the
+  default configuration has made its round trip, and ``READY`` is then set.
+  ``irq`` stays low until software sets ``IRQ_ENABLE[3]`` again, and rises
+  one cycle after that write takes effect if ``READY`` is already set.
+* During a core reset ``STATUS`` reads ``CORE_RESET``, and after the release
+  ``CONFIG_PENDING`` until the configuration has reached the core again.
+  ``READY`` is set once, after that round trip. ``IRQ_ENABLE`` keeps its value
+  through a core reset, so ``irq`` follows if bit 3 is enabled.
+* At power-up, with both resets asserted in either order, ``STATUS`` stays
+  non-zero until the default configuration has reached the core, and
+  ``READY`` is set once.
+
+A ``CONFIG`` write that takes effect while ``STATUS`` still reads non-zero
+keeps it non-zero, so the change and the reset or earlier write before it give
+one ``READY`` between them. Section 'Where requests meet' gives the cases.
+
+Software uses ``READY`` in place of polling ``STATUS``. It starts a change of
+configuration once ``STATUS`` reads zero, clears ``READY`` by writing
+0x0000_0008 to ``IRQ_STATUS``, writes ``CONFIG`` and waits for the interrupt.
+From then on, every frame whose first word is accepted uses the new
+configuration. After a core reset, ``READY`` marks the point at which the
+stream input takes words again. After a fabric reset, software sets
+``IRQ_ENABLE[3]`` again and takes the interrupt that follows, which comes at
+once if ``READY`` is already set.
+
 Resets
 ------
 
@@ -377,8 +443,12 @@ minimum, and their order is free.
      - unaffected
      - 0 from the first fabric edge
    * - ``irq``
-     - unaffected, because the reset makes no event
-     - low from the first fabric edge
+     - unaffected during the reset. ``READY`` is set once the configuration
+       has reached the core after the release, and ``irq`` follows if
+       ``IRQ_ENABLE[3]`` is set.
+     - low from the first fabric edge. ``READY`` is set once the default
+       configuration has reached the core, but its enable is cleared, so
+       ``irq`` stays low.
    * - registers
      - unchanged, with ``STATUS.CORE_RESET`` and ``CONFIG_PENDING`` high.
        ``MATRIX_CYCLES`` and ``MAX_TURNAROUND`` return to 0 after the release.
@@ -401,7 +471,7 @@ Where requests meet
    * - A read in the data phase of a write, to the same register or another
      - One wait state, then the value after the write.
    * - A write of 1 to an ``IRQ_STATUS`` bit in the fabric cycle in which its
-       event arrives
+       event arrives, ``READY`` included
      - The event wins and the bit stays set.
    * - ``CLEAR_COUNTERS`` in the fabric cycle in which events arrive
      - The counter takes the arriving events, so none is lost.
@@ -416,7 +486,18 @@ Where requests meet
        several writes come within one round trip, only the last may reach the
        core.
    * - A ``CONFIG`` write while the core is in reset
-     - Stored, and sent when the core leaves reset.
+     - Stored, and sent when the core leaves reset. ``STATUS`` stays non-zero
+       throughout, and ``READY`` is set once, after the word sent after the
+       release has made the round trip.
+   * - A ``CONFIG`` write whose data phase ends in a cycle in which
+       ``STATUS`` reads non-zero, the last such cycle included
+     - ``STATUS`` stays non-zero until the word sent after the write has made
+       the round trip, and ``READY`` is set once, after that.
+   * - A ``CONFIG`` write whose data phase ends in the first cycle in which
+       ``STATUS`` reads zero
+     - The earlier change still sets ``READY``, and the write sets it again
+       after its word has made the round trip. A read after the write sees
+       ``CONFIG_PENDING`` high.
    * - Two engines finish a matrix in the same core cycle
      - ``MATRIX_CYCLES`` takes the count of the higher-numbered engine.
    * - Events of one kind in consecutive core cycles
@@ -426,10 +507,12 @@ Speed grade 1.1 GHz
 -------------------
 
 The 1.1 GHz grade of the block (level ``jade_1100``) runs ``core_clk`` at
-1.1 GHz (0.909 ns). Its ports, pin positions, register map, stream formats,
-cycle counts and behaviour are those given above, and ``fabric_clk`` stays at
-400 MHz. The minimum core reset and the bound on events lost at a core reset
-are set in time, so they change with the core period.
+1.1 GHz (0.909 ns). It carries revision 1.0, so it has no ``READY`` and its
+``VERSION`` reads 0x0100_0002. Its ports, pin positions, stream formats,
+cycle counts and behaviour are otherwise those given above, and
+``fabric_clk`` stays at 400 MHz. The minimum core reset and the bound on
+events lost at a core reset are set in time, so they change with the core
+period.
 
 .. list-table::
    :header-rows: 1

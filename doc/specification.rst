@@ -13,7 +13,9 @@ The block is one flat ASAP7 hard macro clocked at 1.05 GHz, with about 85,000
 cells and ten SRAMs. The base-station SoC places four copies, one per sector
 group. Every target holds at the SS corner (0.63 V, 100 C) with 5% on-chip
 variation, and hold is also met at FF. A faster grade of the same block runs
-at 1.1 GHz (section 'Speed grade 1.1 GHz').
+at 1.1 GHz (section 'Speed grade 1.1 GHz'). Revision 1.1 of the block adds
+one interrupt and is made in metal alone on spare cells of the base (section
+'Spare cells and revision 1.1').
 
 This page gives the block as a whole: its units, formats, internal interfaces,
 clocks and resets, floorplan and budgets. Each unit's own section follows it.
@@ -392,11 +394,13 @@ after placement, in the register files' clusters above all.
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps at a
 2.7 um pitch (M5 crosses the macros' M4 pins and joins them), M7 straps every
 10.8 um where M6 and M8 run the same way, and M8 and M9 straps at a 10.8 um
-pitch. The block's supply pins are its M9 straps. In the 1.1 GHz grade the
-M5 straps start 1.65 um from the core's edge instead of 0.3 um, and the via
-stacks from the rails to them sit on the M3 and M4 tracks at minimum width.
-The stacks' pads otherwise take enough M4 tracks that global routing
-overflows where a strap column crosses a register file.
+pitch. The block's supply pins are its M9 straps. The M5 straps start
+1.65 um from the core's edge, half a pitch over from the 0.3 um of release
+1.2's ``jade`` layout, and the via stacks from the rails to them sit on the M3
+and M4 tracks at minimum width. The stacks' pads otherwise take enough M4
+tracks that global routing overflows where a strap column crosses a register
+file. The 1.1 GHz grade brought this grid in, and the base with spare cells
+took it over.
 
 Clock tree
 ----------
@@ -427,24 +431,31 @@ nanoseconds as well as in cycles.
 
    * - Item
      - ``jade``
+     - ``jade_eco1``
      - ``jade_1100``
    * - ``core_clk`` in functional mode
+     - 0.952 ns (1.05 GHz)
      - 0.952 ns (1.05 GHz)
      - 0.909 ns (1.1 GHz)
    * - Estimate interval, sustained
      - at most 5,600 cycles
+     - at most 5,600 cycles
      - at most 5,600 cycles and 4,041 ns
    * - Engine time per matrix
+     - at most 11,000 cycles
      - at most 11,000 cycles
      - at most 11,000 cycles and 8,010 ns
    * - Minimum ``core_rst_n``
      - 10 core cycles (9.5 ns)
+     - 10 core cycles (9.5 ns)
      - 11 core cycles (10.0 ns)
    * - Event-loss bound at a core reset
      - 31 core cycles
+     - 31 core cycles
      - 32 core cycles
    * - Power at SS
-     - 104.2 mW (run ``whole-5``)
+     - 104.2 mW (run ``whole-5``, the layout of release 1.2)
+     - from its own sign-off run
      - 108.0 mW (run ``g-whole-2``)
 
 Everything else is that of ``jade``. The RTL, the memories, the two engines
@@ -487,6 +498,199 @@ grades run the same block testbench, unchanged, and it applies the 10-cycle
 core reset of ``jade``, which at 0.909 ns is one cycle short of the grade's
 minimum. This is a limit of the grade. The grade's reset lengths are exercised
 by the register block's unit bench.
+
+Spare cells and revision 1.1
+----------------------------
+
+A block without spare cells can only be changed with a new set of base layers.
+The layout of release 1.2 has none, so the next base of ``jade`` carries them,
+and the first change after it, revision 1.1 of the register block, is made on
+that base in metal alone. This proves the spares and the flow of a metal
+change before the SoC needs one.
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 30 22
+
+   * - Level
+     - Revision
+     - RTL
+     - Layout
+     - Targets
+   * - ``jade``
+     - 1.0 at 1.05 GHz
+     - ``rtl/``
+     - the base with spare cells, built by the flow from synthesis
+     - this specification's
+   * - ``jade_eco1``
+     - 1.1 at 1.05 GHz
+     - ``rtl/`` with the patch in ``eco/`` applied to a copy
+     - ``flow/eco1.tcl`` on ``jade``'s routed database, in metal alone
+     - those of ``jade``, and no cell added, removed, moved or resized
+   * - ``jade_1100``
+     - 1.0 at 1.1 GHz
+     - ``rtl/``
+     - the layout of release 1.2, without spare cells
+     - section 'Speed grade 1.1 GHz'
+
+Revision numbers are those that ``VERSION`` reads, and they are apart from
+the numbers of the releases. ``rtl/`` and ``tb/`` stay as they are, so
+``jade`` and ``jade_1100`` are judged by the released testbench. The RTL and
+testbench of ``jade_eco1`` are copies in its build folder with the patches in
+``eco/`` applied, and its testbench adds a run for ``READY``
+(``test=ready``). Each level builds in its own folder. The spare cells, the
+released pin list and the grid of the base are switched on by ``jade``'s own
+settings file (``flow/jade/config.mk``), which the grade's settings never
+read, and ``make signoff`` checks that the grade's final DEF is still the one
+of release 1.2. Carrying the spares and revision 1.1 to the grade is a later
+change.
+
+Revision 1.1
+~~~~~~~~~~~~
+
+Software wants to know, without polling, when the core has left a reset and
+holds the configuration. Revision 1.1 adds one interrupt for that and nothing
+else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Revision 1.0
+     - Revision 1.1
+   * - ``VERSION``
+     - [23:16] minor
+     - 0 (0x0100_0002)
+     - 1 (0x0101_0002)
+   * - ``IRQ_STATUS``
+     - [3] ``READY``
+     - reserved, reads 0
+     - set in the cycle after ``STATUS`` first reads zero again, cleared by
+       writing 1
+   * - ``IRQ_ENABLE``
+     - [3]
+     - reserved, reads 0
+     - enables ``READY`` into ``irq``
+
+The change is all in ``jade_regs`` on ``fabric_clk``. A new flip-flop holds
+whether ``STATUS`` was non-zero in the last cycle, and the event is that
+flip-flop set while ``STATUS`` reads zero. ``READY`` and its enable are two
+more flip-flops, both cleared by a fabric reset, and ``irq`` stays registered
+one cycle after the status and the enable. No new path crosses between the
+clocks, and the internal interfaces stay as they are. Revision 1.1 reads
+``ahb_hwdata[3]``, whose pin stays at the west end of the north edge, about
+190 um of wire from the register block, so from this base on every
+``ahb_hwdata`` bit and ``ahb_htrans[0]`` must be wired to the bus. The JADE
+interface gives ``READY`` after each reset and in its races (sections
+Interrupt and 'Where requests meet').
+
+The base with spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base is ``jade`` rebuilt from the same RTL with three changes.
+
+* Spare cells. 82 groups of 16 cells, 1,312 cells in all and about 1.1% of
+  the cells. Every group has two ``INVx2``, an ``INVx4``, a ``BUFx2``, a
+  ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
+  ``OAI22x1``, an ``XOR2x1``, two ``SDFHx1``, a ``TIELOx1`` and a
+  ``TIEHIx1``, all LVT.
+* Power grid. The grade's settings: rail via stacks on track at minimum width
+  on M3 and M4, and the M5 straps half a pitch over, at an offset of 1.65 um
+  (section Floorplan).
+* Pins. They are placed from the released pin list, the one the grade reads,
+  so the die (207.738 x 138.510 um) and every pin stay where release 1.2 has
+  them.
+
+74 groups lie on a 20 um grid over the standard-cell area. Inside the boxes
+of the two engines' sequencers and the output unit's frame control, where a
+functional change is most likely, a second grid offset by half a pitch
+doubles the density. A unit's box is the middle 80% of its flip-flops in x
+and in y. The register block is small, so its 8 groups are sized from the
+difference that revision 1.1 makes, mapped onto the mix, rather than from
+the grid. They hold 16 ``NAND2``, 16 ``NOR2``, 24 inverters, 8 ``AOI22``, 8
+``OAI22`` and 16 flip-flops, at least twice each type that revision 1.1
+takes, so that the next change there still finds spares.
+
+Groups are named ``spare_gNNN`` on ``core_clk`` and ``spare_regsNNN`` on
+``fabric_clk``, and their cells ``spare_gNNN_*`` and ``spare_regsNNN_*``.
+Every logic input is tied to a tie cell of its own group, NAND, AOI and XOR
+inputs to the ``TIEHI`` and the rest, the flip-flops' D included, to the
+``TIELO``, and the outputs are left open. The flip-flops take the ungated
+root of their domain's clock, ``core_clk``, or ``fabric_clk`` over the
+register block. Each is spliced into the scan chain of the nearest flip-flop
+of its domain, after it and on its scan enable net, so the ``fabric_clk``
+spares join chain 15. The groups are placed after global placement, each in
+one row, and held FIRM, so the placer legalizes the logic round them. Gates
+and tie nets are dont_touch, so repair never sizes, moves or removes them.
+``flow/spares.tcl`` makes the groups.
+
+The spares raise the starting utilization a little in the frozen die. The
+base is closed at 0.952 ns against the same targets as before.
+
+Revision 1.1 in metal
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco1.tcl`` maps revision 1.1 onto the spares of the register block's
+groups, and uses 25 gates and 3 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Used
+   * - ``NAND2x1``
+     - 8
+   * - ``NOR2x1``
+     - 6
+   * - ``INVx2`` or ``INVx4``
+     - 8
+   * - ``AOI22x1``
+     - 2
+   * - ``OAI22x1``
+     - 1
+   * - ``SDFHx1``
+     - 3
+
+It reconnects pins only, destroys the wires of every net that it changes and
+routes them again incrementally. The flow's final report and GDS steps then
+write the database, DEF and GDS of ``jade_eco1``. Fill, taps and every cell
+stay as they are. The spare flip-flops are already sinks of ``fabric_clk``
+and links of chain 15, so neither the clock tree nor the chains change. The
+``IRQ_ENABLE[3]`` flip-flop sits behind the settings clock gate in the RTL
+and becomes an ungated spare that holds its value through an ``AOI22``, which
+equivalence reads as an enable. ``make LEVEL=jade_eco1 final`` builds the
+final stage of ``jade`` first where needed, and runs the ECO again when the
+base's database or the script changes.
+
+``jade_eco1`` is judged by its own sign-off configuration, whose locked limits
+hold the targets of ``jade``. Its frozen table holds the change to the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``start``
+     - ``jade``'s final DEF
+   * - ``keep``
+     - ``base_layers``, ``pins``, ``pin_order``, ``outline``
+
+The locked limits add four goals on the frozen check's figures,
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``,
+each at most 0. The synthesized netlist that sign-off reads is that of the
+revision 1.1 RTL, so equivalence and the RTL checks prove the ECO netlist
+against the new function. ``ahb_htrans[0]`` and ``ahb_hwdata[7:4]`` remain
+the only inputs that the function leaves unread.
+
+The next metal change is made the same way: a new patch in ``eco/``, a script
+like ``flow/eco1.tcl`` that names its gates by type and the nets that it
+taps, a level with its own sign-off configuration and frozen table, and
+equivalence of the result with the newly synthesized RTL. The JADE
+integration notes give the spares that are left (section Spare cells).
 
 .. include:: spec/input.rst
 
