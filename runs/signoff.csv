@@ -2,20 +2,20 @@ name,figure,value
 jade,bench_estimate_interval_cycles,4445
 jade,bench_matrix_cycles,8811
 jade,bench_pivot_turnaround_cycles,3
-jade,cell_area_um2,18886.8
+jade,cell_area_um2,18969.9
 jade,core_area_um2,28030.6
 jade,die_area_um2,28773.8
 jade,die_aspect_ratio,1.49981
 jade,excepted_endpoints,11956
 jade,exceptions,17
-jade,hold_slack_ns,0.008883
+jade,hold_slack_ns,0.010015
 jade,max_delays_ns,6.428
 jade,period_ns,0.952
-jade,power_mw,104.191
-jade,setup_slack_ns,0.021645
+jade,power_mw,104.242
+jade,setup_slack_ns,0.018645
 jade,synth_cells,107538
-jade,timed_endpoints,86470
-jade,wire_length_um,714748
+jade,timed_endpoints,86798
+jade,wire_length_um,716629
 jade_1100,bench_estimate_interval_cycles,4445
 jade_1100,bench_matrix_cycles,8811
 jade_1100,bench_pivot_turnaround_cycles,3
@@ -35,3 +35,20 @@ jade_1100,setup_slack_ns,0.019251
 jade_1100,synth_cells,108979
 jade_1100,timed_endpoints,86470
 jade_1100,wire_length_um,706032
+jade_eco1,bench_estimate_interval_cycles,4445
+jade_eco1,bench_matrix_cycles,8811
+jade_eco1,bench_pivot_turnaround_cycles,3
+jade_eco1,cell_area_um2,18969.9
+jade_eco1,core_area_um2,28030.6
+jade_eco1,die_area_um2,28773.8
+jade_eco1,die_aspect_ratio,1.49981
+jade_eco1,excepted_endpoints,11962
+jade_eco1,exceptions,17
+jade_eco1,hold_slack_ns,0.010015
+jade_eco1,max_delays_ns,6.428
+jade_eco1,period_ns,0.952
+jade_eco1,power_mw,104.242
+jade_eco1,setup_slack_ns,0.018644
+jade_eco1,synth_cells,107302
+jade_eco1,timed_endpoints,86804
+jade_eco1,wire_length_um,717120
