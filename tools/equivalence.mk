@@ -16,10 +16,6 @@ EQ_INPUTS = $(EQ_DIR)/inputs
 # EQ_NETLIST in place of the one written from the final database.
 EQ_NETLIST ?=
 
-# After a metal-only change, the spare flops that it took are renamed in the
-# check's copy to the registers that they stand for (EQ_REGISTER_MAP).
-EQ_REGISTER_MAP ?=
-
 EQ_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null)
 EQ_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
 EQ_LIBERTY := $(foreach vt,LVT SLVT RVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -53,10 +49,6 @@ equivalence:
 	fi; \
 	$(PYTHON) tools/eqcheck/remove_port.py $$dir/final.v $$inputs/final.v --top $(EQ_TOP) --port scan_out \
 	  || { echo "eqcheck FAILED: scan outputs not taken off"; exit 1; }; \
-	if [[ -n "$(EQ_REGISTER_MAP)" ]]; then \
-	  $(PYTHON) scripts/rename_registers.py $$inputs/final.v $(EQ_REGISTER_MAP) $(SYNTH_DIR)/jade.v \
-	    || { echo "eqcheck FAILED: the ECO's flops were not paired with their registers"; exit 1; }; \
-	fi; \
 	\
 	timeout $(EQ_TIME_LIMIT) $(SYNTH_TOOL) ref --top $(EQ_TOP) -G NUM_ENGINES=$(NUM_ENGINES) \
 	  $(foreach lib,$(EQ_LIBERTY),--lib $(lib)) --remove-port scan_out \
