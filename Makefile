@@ -30,7 +30,12 @@ FUNC_SDC := constraints/jade_func.sdc
 FLOW_CONFIG := flow/jade/config.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/jade/config.mk
 LEVEL_INPUTS :=
-EQ_REGISTER_MAP = $(FLOW_WORK)/reports/asap7/jade/base/eco1_registers.txt
+# The equivalence check found no relation between the ECO netlist's registers
+# and the RTL's within an hour, because its hints follow the revision 1.1
+# synthesis and the ECO netlist follows the base's (record 'Revision 1.1 in
+# metal'). It proves the synthesized revision 1.1 netlist against the RTL
+# instead, and sign-off's equiv proves the ECO netlist against that netlist.
+EQ_NETLIST = $(SYNTH_DIR)/jade.v
 else
 $(error LEVEL is jade, jade_eco1 or jade_1100, not $(LEVEL))
 endif
@@ -254,7 +259,21 @@ LEVEL_CHECKS_jade_eco1 := spare-inventory
 LEVEL_CHECKS_jade_1100 := released-layout
 .PHONY: signoff signoff-level released-layout
 signoff:
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || exit 1; done
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level && $(MAKE) --no-print-directory LEVEL=$$level free-stages || exit 1; \
+	done
+
+# Once a level is signed off, the flow's step databases go, since no later
+# stage or level reads them. Each stage's own result stays: the ECO reads
+# jade's final database, and the own checks read the placed, clock-tree,
+# routed and final ones.
+FREED_DATABASES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route \
+  5_3_fillcell 6_1_fill 7_eco eco_base
+.PHONY: free-stages
+free-stages:
+	rm -f $(foreach stage,$(FREED_DATABASES),$(FLOW_RESULTS)/$(stage).odb)
+	du -sh $(BUILD) | sed 's/^/build folder after freeing: /'
 
 signoff-level: final check-floorplan check-final-floorplan check-scan check-xprop check-clocks equivalence views check-views \
   formal $(LEVEL_CHECKS_$(LEVEL))
