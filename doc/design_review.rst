@@ -270,3 +270,52 @@ has not been made yet, the row says so.
        clock-tree script (record 'Closure of the 1.1 GHz grade') and to the
        grid script (record 'Overflow at the strap columns'), and in the clean
        ``make signoff`` runs ``clean-4`` and ``clean-5``.
+   * - R20
+     - The grade's settings include ``jade``'s and share its placement and
+       scan scripts, so a clean ``make signoff`` after the base work would
+       rebuild ``jade_1100`` with spare groups and a new grid, and its final
+       DEF would leave da889757... for a layout never closed at 0.909 ns.
+     - serious
+     - The spare step, the released pin list and the grid settings stand in
+       ``flow/jade/config.mk``, which only ``jade`` and its ECO read; the
+       grade reads ``flow/config.mk`` as before. ``make signoff`` compares the
+       grade's final DEF with the released SHA-256 before it signs it off.
+     - The grade's frozen check against the new base's DEF (3 of 3 passed)
+       and the SHA-256 comparison in ``make signoff`` (target
+       ``released-layout``); the clean ``make signoff`` of release 1.3.
+   * - R21
+     - The integration notes let the SoC tie the unread ``ahb_hwdata[7:3]``.
+       With ``ahb_hwdata[3]`` tied low, revision 1.1 can never set
+       ``IRQ_ENABLE[3]`` or clear ``IRQ_STATUS[3]``, and a metal change inside
+       the block cannot reach the SoC's wiring.
+     - serious
+     - The interface and the integration notes require every ``ahb_hwdata``
+       bit and ``ahb_htrans[0]`` to be wired to the bus, never tied.
+     - The patched testbench writes and reads bit 3 of both registers through
+       the pin (``test=ready`` and ``test=ahb``, 9 of 9 runs passing on
+       revision 1.1, and on the ECO's final netlist in sign-off's gate
+       simulation, run ``eco-whole1``).
+   * - R22
+     - The register block is a strip of about 16 x 36 um, so a grid at twice
+       the base density gives it two or three groups, 10 to 15 logic gates,
+       while revision 1.1 needs 20 to 30.
+     - serious
+     - Revision 1.1 was synthesized before the base was built, its
+       difference mapped onto the group mix (8 NAND2, 6 NOR2, 8 inverters, 2
+       AOI22, 1 OAI22, 3 flops), and the register block given 8 groups, which
+       hold at least twice each type.
+     - The spare inventory before and after the ECO, by type and group
+       (``runs/spare-inventory.csv``, ``runs/spare-inventory-jade_eco1.csv``;
+       record 'Spare cells and the new base').
+   * - R23
+     - The ECO's route starts only after ``jade``'s, a clean ``make signoff``
+       of two levels already filled the disk in release 1.2, and a router
+       that rewires neighbours and clock trunks widens the change.
+     - serious
+     - The ECO is a stage of ``jade``'s build that CI runs through routing
+       beside the grade. The changed nets are routed alone with every other
+       net held where the router disturbs others. ``make signoff`` frees each
+       level's stage databases that no later stage reads.
+     - The frozen check's count of rerouted nets (54, the 53 changed nets and
+       no other, run ``eco-whole1``), the CI run's time and the clean ``make
+       signoff`` of release 1.3.

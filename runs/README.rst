@@ -690,3 +690,80 @@ that decided something.
      -
      -
      - every step passed in 80 minutes, both flows through detailed routing
+   * - ``base1``
+     - working tree (base with spares, first try)
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``018-spare-base.rst``: spliced spares forked 8 chains where links ran
+       through inverter pairs; the tree stage stopped in the chain reorder
+   * - ``base1-slack``
+     - working tree (base with spares)
+     - GDS, ``--only slack,electrical``
+     - +18.6
+     - 0
+     - +10.0
+     - 0 (flow)
+     - 0
+     -
+     - ``018-spare-base.rst``: 42 of 42 slack items passed
+   * - ``base-whole2``
+     - cdfc07f
+     - sign-off, ``--record``
+     - +18.6
+     - 0
+     - +10.0
+     - 0 (flow)
+     - 0
+     - 18,970
+     - ``018-spare-base.rst``: SIGNOFF PASS, 28 checks; the first whole run
+       on the base was stopped once sign-off's equivalence could not read
+       tie nets named like their cells
+   * - ``eco1`` to ``eco3``
+     - working tree
+     - ECO, equivalence
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``019-eco1.rst``: equivalence found the reset's polarity wrong in the
+       first mapping; the mended mapping left the check undecided
+   * - ``eco1-quick``
+     - working tree
+     - ECO, ``--only slack,electrical,frozen,routing``
+     - +18.6
+     - 0
+     - +10.0
+     -
+     - 0
+     -
+     - ``019-eco1.rst``: electrical failed, ``ahb_hwdata[3]`` met logic with
+       no buffer; mended with a spare BUFx4
+   * - ``eco-whole1``
+     - 257a9cb
+     - sign-off, ``--record``
+     - +18.6
+     - 0
+     - +10.0
+     -
+     - 0
+     - 18,970
+     - ``019-eco1.rst``: SIGNOFF PASS, 29 checks; frozen: 0 cells added,
+       removed, moved or resized, 54 nets rerouted
+   * - ``g-frozen-base``
+     - 22a91dd
+     - sign-off, ``--only frozen`` (grade)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``018-spare-base.rst``: the grade's pins, pin order and outline equal
+       the new base's (3 of 3)

@@ -1,0 +1,228 @@
+Revision 1.1 in metal
+=====================
+
+Revision 1.1 adds ``READY`` (``IRQ_STATUS[3]``), its enable and the new
+``VERSION``. The level ``jade_eco1`` makes it on the spare cells of the base's
+routed database, with pins connected and disconnected and nothing else, and
+signs it off with the same targets as ``jade`` and a frozen check that finds
+no cell added, removed, moved or resized.
+
+The script
+----------
+
+``flow/eco1.tcl`` reads the base's final database (run ``base-whole2``, DEF
+SHA-256 da4f33a0...) and writes the ECO's ``6_1_fill.odb``, from which the
+flow's final report and GDS steps write the ECO's database, DEF and GDS
+(``make LEVEL=jade_eco1 final``, about 2 minutes). It taps eight nets that
+synthesis named in the base netlist, the nets that bits 0 to 2 of the same
+registers use (the block's reset, the ``IRQ_STATUS`` write strobe, the
+``IRQ_ENABLE`` load, the read selects of ``IRQ_STATUS``, ``IRQ_ENABLE`` and
+``VERSION``, and the read-data hold), checks each against the function of its
+driver, and builds bit 3 and bit 16 the same way. The three flops stand for
+``status_busy_q``, ``irq_status[3]`` and ``irq_enable[3]``. The last is in the
+gated settings clock in the RTL and an ungated spare with a hold path in the
+layout, which sign-off's equivalence reads as an enable.
+
+Each gate takes the nearest free spare of its type among the register block's
+groups; the ``ahb_hwdata[3]`` buffer takes the BUFx4 of the core group nearest
+the pin (``spare_g064``, 18 um from it), because sign-off wants a buffer at
+every port that switches and the wire to the register block is 174 um. The
+script clears dont_touch on the cells it takes, destroys the wires of every
+net whose pins changed, routes incrementally and sets dont_touch again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares taken
+     - Count
+   * - NAND2x1
+     - 8
+   * - NOR2x1
+     - 6
+   * - INVx2, INVx4
+     - 8
+   * - AOI22x1
+     - 2
+   * - OAI22x1
+     - 1
+   * - SDFHx1
+     - 3
+   * - BUFx4 (core group, port buffer)
+     - 1
+
+``runs/spare-inventory.csv`` and ``runs/spare-inventory-jade_eco1.csv`` give
+the inventory by group and type before and after (``make spare-inventory``),
+and ``doc/spares-jade_eco1.png`` shows the groups and the cells in use.
+
+Changed nets
+------------
+
+53 nets changed pins: 26 new ones (``eco1_*``), 9 tie nets of the groups
+used, the three spare flops' chain links (their QN, now also read by the new
+logic), the three base flops' old D nets, which the new logic reads, eleven
+tapped base nets (the eight named ones and the three status flops' outputs)
+and the port net. Their wires after the ECO, from the script's report
+``eco1_nets.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Length
+   * - ``eco1_data_3`` (port buffer to the register block)
+     - 173.6 um
+   * - ``_028619_`` (block reset, one more load)
+     - 34.7 um
+   * - ``ahb_hwdata[3]`` (pin to the buffer)
+     - 27.2 um
+   * - every other changed net
+     - 18.2 um or less
+
+The router made 3 violations in its first pass and none after its second; the
+frozen check counts 54 nets rerouted, so no net outside the change moved and
+the held-wire procedure of sign-off's closing notes was not needed.
+
+Mistakes found on the way
+-------------------------
+
+- The first mapping used ``_028620_``, which synthesis made as the
+  complement of the block's reset. Repair had since put an inverter pair into
+  that net, so the name carried the reset itself. Equivalence found it ("the
+  designs differ at irq in frame 2"), and its trace showed ``_028620_`` high
+  in reset. The script now makes the complement from ``_028619_`` with a
+  spare inverter, and checks each tapped net's driver.
+- ``ahb_hwdata[3]`` had no port buffer, since revision 1.0 does not read it.
+  The first ECO wired the pin straight to two gates, and sign-off's
+  electrical check failed ("1 ports meet logic with no buffer or pad
+  between: ahb_hwdata[3]").
+
+Timing of the changed paths
+---------------------------
+
+On sign-off's parasitics of ``eco-whole1`` (the flow's timer with SS and FF
+SPEF read per corner, not a sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS
+     - Hold at FF
+   * - ``irq_status[3]`` (spare_regs080_flop_a)
+     - +963.9 ps, from ``ahb_hwdata[3]``
+     - +48.7 ps
+   * - ``irq_enable[3]`` (spare_regs081_flop_a)
+     - +977.2 ps
+     - +53.0 ps
+   * - ``status_busy_q`` (spare_regs080_flop_b)
+     - +2,224 ps
+     - +44.3 ps
+   * - ``rdata_q[3]``
+     - +427.6 ps, from ``ahb_haddr[4]``
+     - +50.4 ps
+   * - ``rdata_q[16]``
+     - +502.6 ps
+     - +58.0 ps
+   * - ``irq``
+     - +1,970 ps
+     - +44.9 ps
+
+No path needed a spare buffer or a detour for timing.
+
+Sign-off
+--------
+
+Run ``eco-whole1`` is ``signoff run signoff/jade_eco1.toml -j 8 --record`` on
+the layout of commit 257a9cb: SIGNOFF PASS, 29 checks. Setup +18.6 ps and hold
++10.0 ps at the worst corners, 104.2 mW, IR drop 2.35% and 2.12%, the same
+paths as the base. The frozen check finds 0 cells added, removed, moved or
+resized and no change to base layers, pins, pin order or outline. Sign-off's
+equivalence proves 21,092 of 21,092 registers' next states and 102 of 102
+outputs against the synthesized revision 1.1 RTL, gate simulation passes all
+nine runs of the patched testbench on the final netlist, and the mutants'
+survivors are 17, 27, 92 and 99, the released five less one (none in the
+revision 1.1 logic).
+
+Equivalence
+-----------
+
+Sign-off's equiv proves the ECO netlist against the synthesized revision 1.1
+netlist (``files.synth``), register by register, and the project's own
+equivalence check proves that netlist against the revision 1.1 RTL
+(``make LEVEL=jade_eco1 equivalence``, 67 s). Together they take the ECO
+netlist to the RTL. The own check could not do it in one step. Its hints are
+the synthesis' intermediate netlists, which follow the revision 1.1 synthesis
+and not the base's, from which the ECO netlist comes. Run on the ECO netlist
+against the RTL it ended undecided every time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setting
+     - Result
+   * - as ``jade``
+     - hints of the revision 1.1 synthesis
+     - no relation between the registers found (186 s)
+   * - spares renamed
+     - the three spare flops given their registers' names in the check's copy
+     - the same
+   * - reset named
+     - ``reset`` of both resets for 4 ticks
+     - wall budget of 900 s spent
+   * - clock gates as enables
+     - ``clock_gates: as_enables``, with and without the reset
+     - no relation found; budget spent
+   * - base hints
+     - the base's intermediate netlists as hints, reset named, gates as
+       enables
+     - budget spent at 900 s, and again at 3,600 s ("the search for a
+       relation used up its share at 2969 s")
+
+The renaming was taken out again. The first trial, on the first mapping,
+found the real fault of the reset's polarity (section 'Mistakes found on the
+way').
+
+DRC over the changed nets
+-------------------------
+
+The ECO's GDS differs from the base's only in the wires of the changed nets,
+so the windows to judge are the 25 that those nets cross (from the ECO's
+DEF: the port buffer's wire runs down column 7 and along row 6 to the
+register block). As in record 'DRC over the whole die', we computed
+sign-off's seeded draw from the ECO's DEF for seeds 0 to 19,999 and picked by
+greedy cover the seeds that reach them. ``eco-whole1`` (seed 0) judged 6 of
+the 25, and ``signoff run signoff/jade_eco1.toml --only drc --seed N -j 3
+--out build/signoff-drc-jade_eco1-sN`` for N = 599, 188 and 24 judged the
+other 19, each run passing with no marker in a judged rule. The four runs
+together judged 179 of the die's 294 windows, exactly the computed draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New windows
+     - Judged so far
+     - Changed-net windows judged so far
+     - Markers in the rules that stock blocks break too (not judged)
+   * - ``eco-whole1``
+     - 59
+     - 59
+     - 6
+     - 64,123
+   * - ``drc-e599``
+     - 43
+     - 102
+     - 16
+     - 64,276
+   * - ``drc-e188``
+     - 41
+     - 143
+     - 23
+     - 66,032
+   * - ``drc-e24``
+     - 36
+     - 179
+     - 25
+     - 64,302
+
