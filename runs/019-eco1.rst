@@ -226,3 +226,38 @@ together judged 179 of the die's 294 windows, exactly the computed draw.
      - 25
      - 64,302
 
+
+Views
+-----
+
+``make views check-views`` for ``jade`` and ``make LEVEL=jade_eco1 views
+check-views`` for the ECO both passed. Every one of the twelve corner and
+mode figures, timed on the delivered parasitics, equals its sign-off run's
+(``base-whole2``, ``eco-whole1``) within 0.1 ps; the spare cells' open
+outputs are the 1,121 (base) and 1,094 (ECO) unannotated drivers, none with a
+load.
+
+In the grade's views, hold at FF in shift had read 7.4 ps against sign-off's
+8.6 ps on the ``scan_in[0]`` path. The cause is the port budgets' reference
+register. The shift constraints take it as the register whose clock arrives
+nearest the mean, and each session picks it on its own parasitics. On the
+grade, the views' check picked ``u_bank0.rd_data[1]`` (clocked at 116.9 ps at
+FF) and sign-off picked ``engines[0].u_engine.u_angle.stage_up[65]`` (118.4
+ps), so the input budget of ``scan_in[0]`` starts 1.5 ps earlier in the
+check, and the path reads 1.2 ps less hold. The models and the parasitics
+are not at fault. In the ECO's views the two sessions again pick different
+registers (``u_cov.lanes[3].u_lane.u_col_q[1]`` and
+``engines[1].u_engine.u_regfile.matrix_words[41].value[3]``), but the worst
+hold at FF in shift is a register path there (+10.0 ps in both), and
+``scan_in[0]`` reads +20.1 ps in the check, so the figures agree.
+
+Not done
+--------
+
+- The router moved one via of one neighbouring net (``net639``, an input
+  buffer's net in the register block) by 0.048 um, so the frozen check
+  counts 54 nets rerouted for 53 changed. The changed nets were not routed
+  alone with every other net held, as sign-off's closing notes describe for
+  that case; the base layers, pins and every cell are unchanged.
+- The own equivalence check does not prove the ECO netlist in one step
+  (section 'Equivalence').

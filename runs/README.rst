@@ -767,3 +767,37 @@ that decided something.
      -
      - ``018-spare-base.rst``: the grade's pins, pin order and outline equal
        the new base's (3 of 3)
+   * - ``base-views``
+     - 22a91dd
+     - ``make views check-views``
+     - +18.6
+     -
+     - +10.0
+     -
+     -
+     -
+     - ``019-eco1.rst``: all twelve corner and mode figures equal
+       ``base-whole2``'s within 0.1 ps
+   * - ``eco-views``
+     - 22a91dd
+     - ``make LEVEL=jade_eco1 views check-views``
+     - +18.6
+     -
+     - +10.0
+     -
+     -
+     -
+     - ``019-eco1.rst``: all twelve figures equal ``eco-whole1``'s within
+       0.1 ps; the views' check and sign-off pick different reference
+       registers for the port budgets, which set the grade's 1.2 ps
+   * - ``drc-e599``, ``drc-e188``, ``drc-e24``
+     - 257a9cb
+     - ``jade_eco1`` drc group, 3 seeds chosen by cover
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``019-eco1.rst``: with ``eco-whole1``, all 25 windows that the
+       changed nets cross judged, clean
