@@ -140,6 +140,71 @@ The drop rose by 0.17 points on VDD, at the same memory (``u_bank5``), from
 the grid's moved straps. Global routing leaves two edges over after its own
 iterations, and none after either repair.
 
-What was not run here: the views (record 'Revision 1.1 in metal' gives them
-for the base and the ECO) and DRC beyond the default draw, which section
-'DRC over every window' of the record of the ECO covers.
+The views of the base are in record 'Revision 1.1 in metal' (section
+'Views'), beside the ECO's.
+
+DRC over every window
+---------------------
+
+The base has a new GDS, so every window was judged again. As in record 'DRC
+over the whole die', we computed sign-off's seeded draw from the final DEF
+for seeds 0 to 19,999 (seed 0 is the default; the computed draw for it
+matched ``base-whole2``'s 59 windows exactly) and picked by greedy cover the
+15 seeds that reach the other 235. Each ran as ``signoff run signoff/jade.toml
+--only drc --seed N -j 3 --out build/signoff-drc-jade-sN``, two at a time,
+15 to 25 minutes each with the rest of the machine busy. Every run passed,
+with no marker in a judged rule, and each gained as many windows as the
+computed draw foretold, so all 294 windows are judged clean
+(``scripts/drc_windows.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - New windows
+     - Judged so far
+     - Markers in the rules that stock blocks break too (not judged)
+   * - ``base-whole2`` (seed 0)
+     - 59
+     - 59
+     - 64,090
+   * - ``drc-s14123``
+     - 56
+     - 115
+     - 64,948
+   * - ``drc-s4261``
+     - 47
+     - 162
+     - 64,993
+   * - ``drc-s7499``
+     - 37
+     - 199
+     - 63,404
+   * - ``drc-s11520``
+     - 29
+     - 228
+     - 66,145
+   * - ``drc-s33``
+     - 22
+     - 250
+     - 66,073
+   * - ``drc-s16896``
+     - 16
+     - 266
+     - 62,450
+   * - ``drc-s7176``
+     - 9
+     - 275
+     - 63,226
+   * - ``drc-s1618``, ``drc-s1892``, ``drc-s4738``
+     - 5, 3, 3
+     - 286
+     - 66,043, 62,800, 64,558
+   * - ``drc-s611``, ``drc-s3220``, ``drc-s9600``
+     - 2, 2, 2
+     - 292
+     - 64,157, 64,102, 66,433
+   * - ``drc-s54``, ``drc-s98``
+     - 1, 1
+     - 294
+     - 63,208, 65,280

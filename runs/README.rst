@@ -801,3 +801,14 @@ that decided something.
      -
      - ``019-eco1.rst``: with ``eco-whole1``, all 25 windows that the
        changed nets cross judged, clean
+   * - ``drc-s14123`` to ``drc-s98`` (base)
+     - cdfc07f
+     - ``jade`` drc group, 15 seeds chosen by cover
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``018-spare-base.rst``: with ``base-whole2``, 294 of 294 windows
+       judged, all clean
