@@ -812,3 +812,51 @@ that decided something.
      -
      - ``018-spare-base.rst``: with ``base-whole2``, 294 of 294 windows
        judged, all clean
+   * - ``clean-6``
+     - 5998722, clean clone
+     - ``make signoff``, release bars
+     - +18.6
+     - 0
+     - +10.0
+     - 0 (flow)
+     - 0
+     - 18,970
+     - jade's half: every own check passed (32 negative cases) and SIGNOFF
+       PASS with the release bars (28 checks), final DEF da4f33a0...; the
+       ECO's sign-off was killed by the out-of-memory killer while CI and
+       another sign-off shared the machine (its own checks had passed)
+   * - ``clean-6b``
+     - the same clone
+     - ``make signoff SIGNOFF_LEVELS=jade_eco1``, release bars
+     -
+     -
+     -
+     -
+     -
+     -
+     - every own check of the ECO passed again; its sign-off was killed by
+       the out-of-memory killer beside a run of the grade's sign-off, which
+       was stopped
+   * - ``ci-7``
+     - 5998722, clean clone
+     - ``.ci/run`` with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - every step passed in 159 minutes, the base, its ECO and the grade
+       through detailed routing, with ``clean-6`` and fifteen DRC runs beside
+       it
+   * - ``clean-6c``
+     - the same clone
+     - ``signoff run signoff/jade_eco1.toml -j 8 --release``, alone
+     - +18.6
+     - 0
+     - +10.0
+     -
+     - 0
+     - 18,970
+     - SIGNOFF PASS with the release bars, 29 checks, 31 minutes; final DEF
+       3fe25efe..., figures equal to ``eco-whole1``'s
