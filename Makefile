@@ -171,25 +171,46 @@ else
 # first. The ECO script writes the database that the flow's final report and
 # GDS steps take, and the stage reruns when the base or the script changes.
 ECO_BASE := build/flow/results/asap7/jade/base
+ECO_BASE_DEF := build/flow/jade_final.def
 .PHONY: eco-base
 eco-base:
 	$(MAKE) --no-print-directory LEVEL=jade final
 
-$(eval $(call content_stamp,eco,flow/eco1.tcl $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc,,eco-base))
+ECO_SCRIPTS := flow/eco1.tcl flow/eco1_route.tcl flow/eco1_wires.tcl flow/eco_wires.tcl scripts/eco_nets_check.py
+$(eval $(call content_stamp,eco,$(ECO_SCRIPTS) $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc,,eco-base))
 
+# Three sessions (record 'Revision 1.1 in metal'): the edits, which write the
+# patched database and DEF; a scratch session from that DEF, which routes the
+# changed nets alone with every other net held; and the session that puts
+# their wires into the patched database. The final DEF must then keep every
+# other net's wiring as the base has it, and give each changed net the wiring
+# that the scratch session routed.
+ECO_WORK := $(BUILD)/flow/eco1
+ECO_FILES = JADE_ECO_CHANGED=$(abspath $(ECO_WORK)/changed.txt) JADE_ECO_DEF=$(abspath $(ECO_WORK)/patched.def) \
+  JADE_ECO_WIRES=$(abspath $(ECO_WORK)/wires.txt) JADE_ECO_ROUTED_DEF=$(abspath $(ECO_WORK)/routed.def) \
+  JADE_ECO_DRC=$(abspath $(ECO_WORK)/route_drc.rpt)
 $(STAMPS)/final.done: $(STAMPS)/eco.sum $(SYNTH_DIR)/jade.v
 	mkdir -p $(FLOW_RESULTS) $(BUILD)/flow
-	cd $(FLOW_RESULTS) && rm -f 6_* eco_base.*
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)
+	cd $(FLOW_RESULTS) && rm -f 6_* eco_base.* eco1_*
 	cp $(ECO_BASE)/6_final.odb $(FLOW_RESULTS)/eco_base.odb
 	cp $(ECO_BASE)/6_final.sdc $(FLOW_RESULTS)/eco_base.sdc
 	cp $(SYNTH_DIR)/jade.v $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(call FLOW_SCRIPT,flow/eco1.tcl) > $(BUILD)/flow/eco1.log 2>&1 || { tail -20 $(BUILD)/flow/eco1.log; exit 1; }
-	grep -E "^eco: [0-9]|DRT-0198|Number of violations" $(BUILD)/flow/eco1.log | tail -4
+	$(ECO_FILES) $(call FLOW_SCRIPT,flow/eco1.tcl) > $(BUILD)/flow/eco1.log 2>&1 || { tail -20 $(BUILD)/flow/eco1.log; exit 1; }
+	grep -E "^eco: [0-9]" $(BUILD)/flow/eco1.log
+	$(ECO_FILES) $(call FLOW_SCRIPT,flow/eco1_route.tcl) > $(BUILD)/flow/eco1_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/flow/eco1_route.log; exit 1; }
+	grep -E "^eco route:|DRT-0198|Number of violations" $(BUILD)/flow/eco1_route.log | tail -4
+	$(ECO_FILES) $(call FLOW_SCRIPT,flow/eco1_wires.tcl) > $(BUILD)/flow/eco1_wires.log 2>&1 \
+	  || { tail -20 $(BUILD)/flow/eco1_wires.log; exit 1; }
+	grep -E "^eco wires:" $(BUILD)/flow/eco1_wires.log
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(FLOW_MAKE) do-6_report do-gds
 	JADE_DB=$(FLOW_RESULTS)/6_final.odb JADE_DEF=$(abspath $(BUILD)/flow/jade_final.def) \
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl
+	$(PYTHON) scripts/eco_nets_check.py --base $(ECO_BASE_DEF) --routed $(ECO_WORK)/routed.def \
+	  --changed $(ECO_WORK)/changed.txt $(BUILD)/flow/jade_final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/flow/jade.gds
 	touch $@
 endif

@@ -798,8 +798,17 @@ level that it changes. The RTL and testbench changes go into a new patch in
 ``flow/eco1.tcl`` makes the change. It names each new gate by its type and the
 nets that it taps, takes the free spare of that type nearest the flip-flops
 that the change feeds, and reconnects pins only. It then destroys the wires of
-every changed net and routes them again incrementally, and the flow's final
-report and GDS steps write the new database, DEF and GDS. The new level's
+every changed net and writes the patched database and its DEF. A scratch
+session (``flow/eco1_route.tcl``) reads that DEF, turns every other net into a
+special net whose special wires are its present shapes, so that the routers
+take it as fixed metal, and routes the changed nets alone; a third session
+(``flow/eco1_wires.tcl``) puts their new wires into the patched database, and
+the flow's final report and GDS steps write the new database, DEF and GDS.
+``scripts/eco_nets_check.py`` then holds the final DEF to the base: every
+other net's entry word for word, the supply grid unchanged, and each changed
+net as the scratch session routed it. The three sessions share the wire
+procedures of ``flow/eco_wires.tcl``, which a new ECO script reuses as they
+are. The new level's
 sign-off configuration has a ``[frozen]`` table and the goals of no cell
 added, removed, moved or resized, and sign-off proves its netlist equivalent
 to the newly synthesized RTL.

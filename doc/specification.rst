@@ -655,9 +655,15 @@ groups, and uses 25 gates and 3 flip-flops:
    * - ``SDFHx1``
      - 3
 
-It reconnects pins only, destroys the wires of every net that it changes and
-routes them again incrementally. The flow's final report and GDS steps then
-write the database, DEF and GDS of ``jade_eco1``. Fill, taps and every cell
+It reconnects pins only and destroys the wires of every net that it changes.
+The changed nets are then routed alone with every other net held: a scratch
+session reads the patched design from DEF, makes every other net a special
+net of its present shapes, routes the changed nets, and a third session puts
+their wires into the patched database (``flow/eco1_route.tcl``,
+``flow/eco1_wires.tcl``). The flow's final report and GDS steps then write
+the database, DEF and GDS of ``jade_eco1``, and ``scripts/eco_nets_check.py``
+fails the stage unless every other net keeps the base's wiring word for word
+and each changed net has the wiring routed alone. Fill, taps and every cell
 stay as they are. The spare flip-flops are already sinks of ``fabric_clk``
 and links of chain 15, so neither the clock tree nor the chains change. The
 ``IRQ_ENABLE[3]`` flip-flop sits behind the settings clock gate in the RTL

@@ -3,11 +3,10 @@
 # The change is made with the spare cells of the register block alone: pins
 # are connected and disconnected, no cell is added, moved or resized, and
 # fill and taps stay. Every net whose pins change loses its wires and is
-# routed again.
+# routed again, alone, with every other net held.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_base.odb eco_base.sdc
 set block [ord::get_db_block]
-global_route -start_incremental
 
 # base nets
 # Synthesis names these nets in the base netlist. Each is the net that bits
@@ -238,31 +237,26 @@ gate bit16_old_n inv  [list A bit16_old] bit16_old_n
 gate bit16_d     nand [list A bit16_old_n B bit16_load_n] bit16_d
 
 # routing
-# The changed nets lose their wires and are routed again. Fill stays, so the
-# router works round it.
+# The changed nets lose their wires, and this session writes the patched
+# database and its DEF. The changed nets are routed again in a scratch session
+# with every other net held (flow/eco1_route.tcl), and a third session puts
+# their new wires into the patched database (flow/eco1_wires.tcl). Fill
+# stays, so the router works round it.
 puts "eco: [dict size $used] spare cells used, [dict size $changed] nets changed"
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER)
-
-set report [open $::env(REPORTS_DIR)/eco1_nets.txt w]
-dict for {name net} $changed {
-  set length 0
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set length [expr {[$wire getLength] / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
-  puts $report [format "%s %.1f" $name $length]
-}
+set report [open $::env(JADE_ECO_CHANGED) w]
+puts $report "cells [llength [$block getInsts]]"
+foreach name [dict keys $changed] { puts $report $name }
 close $report
 foreach name [lsort [dict keys $used]] { puts "eco: used $name" }
 set report [open $::env(REPORTS_DIR)/eco1_registers.txt w]
 foreach entry $registers { puts $report [join $entry " "] }
 close $report
 
-# The cells taken and their groups' ties are held again, once they are routed,
-# so that a later repair leaves them as they are.
+# The cells taken and their groups' ties are held again, so that a later
+# repair leaves them as they are.
 foreach name [dict keys $used] {
   set inst [$block findInst $name]
   $inst setDoNotTouch 1
@@ -273,5 +267,5 @@ foreach name [dict keys $used] {
   }
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/eco1_patched.odb
+write_def $::env(JADE_ECO_DEF)

@@ -256,6 +256,17 @@ awk '!done && /^ *- spare_regs[0-9]+_nand_a / { sub(/\( [0-9]+ /, "( 54 "); done
 expect spare-moved "FAIL spare_regs[0-9]+_nand_a changed" \
   python3 scripts/spare_inventory.py "$work/spare_moved.def" --base build/flow/jade_final.def
 
+# ECO wiring: a held net's via moved in a copy of the base's DEF. The changed
+# list names another net, which the base's DEF itself stands in for as routed.
+awk '/^NETS/ { nets = 1 } nets && !done && /^ *NEW M2 \( [0-9]+ [0-9]+ \) VIA23/ {
+  match($0, /\( [0-9]+ /); x = substr($0, RSTART + 2, RLENGTH - 3)
+  sub(/\( [0-9]+ /, "( " (x + 48) " "); done = 1 } { print }' build/flow/jade_final.def > "$work/eco_net_moved.def"
+awk '/^NETS/ { nets = 1; next } nets && /^ *- / { count++ } nets && count == 2 { print "cells 0"; print $2; exit }' \
+  build/flow/jade_final.def > "$work/eco_changed.txt"
+expect eco-net-moved "FAIL .*: not changed by the ECO, but its entry differs from the base's" \
+  python3 scripts/eco_nets_check.py --base build/flow/jade_final.def --routed build/flow/jade_final.def \
+  --changed "$work/eco_changed.txt" "$work/eco_net_moved.def"
+
 printf '%s\n' "${summary[@]}"
 if [[ $missed -ne 0 ]]; then
   echo "NEGATIVE FAIL: $missed checks passed a bad input"
