@@ -319,8 +319,10 @@ spare-inventory: $(STAMPS)/final.done
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(STAMPS)
 
-# equivalence and views read the final database, so they follow it
-equivalence views: $(STAMPS)/final.done
+# equivalence and views read the final database, so they follow it. Each view
+# names the final stage too, so that a layout that changed is built before the
+# views are written from it.
+equivalence views check-views $(VIEWS): $(STAMPS)/final.done
 
 # power of a sign-off run by unit, written to runs/
 POWER_RUN ?= build/signoff/$(LEVEL)
