@@ -313,9 +313,16 @@ has not been made yet, the row says so.
        that rewires neighbours and clock trunks widens the change.
      - serious
      - The ECO is a stage of ``jade``'s build that CI runs through routing
-       beside the grade. The changed nets are routed alone with every other
-       net held where the router disturbs others. ``make signoff`` frees each
-       level's stage databases that no later stage reads.
-     - The frozen check's count of rerouted nets (54, the 53 changed nets and
-       no other, run ``eco-whole1``), the CI run's time and the clean ``make
-       signoff`` of release 1.3.
+       beside the grade. The changed nets are routed alone in a scratch
+       session in which every other net is a special net of its present
+       shapes, and their wires are put into the patched database
+       (``flow/eco1_route.tcl``, ``flow/eco1_wires.tcl``). ``make signoff``
+       frees each level's stage databases that no later stage reads.
+     - The frozen check counts 53 nets rerouted, exactly the changed ones
+       (run ``eco-held1``; the incremental route of ``eco-whole1`` had also
+       moved one via of ``net639`` and counted 54).
+       ``scripts/eco_nets_check.py`` finds every other net's DEF entry equal
+       to the base's in every ECO build, and fails on one moved via
+       (negative case ``eco-net-moved``). The CI run's time and the clean
+       ``make signoff`` of all three levels (record 'Revision 1.1 in
+       metal').

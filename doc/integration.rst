@@ -735,8 +735,10 @@ groups are placed after global placement and held FIRM, each in one row.
 Their gates and tie nets are dont_touch, so repair never sizes, moves or
 removes them. The grade ``jade_1100`` has no spares.
 
-Revision 1.1 took these cells from the register block's groups, and the core
-groups are all still free:
+Revision 1.1 took these cells from the register block's groups. Of the core
+groups it took one cell, the ``BUFx4`` of ``spare_g064`` near the
+``ahb_hwdata[3]`` pin, which buffers that input; every other core spare is
+still free:
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ The script
 ``flow/eco1.tcl`` reads the base's final database (run ``base-whole2``, DEF
 SHA-256 da4f33a0...) and writes the ECO's ``6_1_fill.odb``, from which the
 flow's final report and GDS steps write the ECO's database, DEF and GDS
-(``make LEVEL=jade_eco1 final``, about 2 minutes). It taps eight nets that
+(``make LEVEL=jade_eco1 final``, about 2 minutes with the held routing). It taps eight nets that
 synthesis named in the base netlist, the nets that bits 0 to 2 of the same
 registers use (the block's reset, the ``IRQ_STATUS`` write strobe, the
 ``IRQ_ENABLE`` load, the read selects of ``IRQ_STATUS``, ``IRQ_ENABLE`` and
@@ -28,7 +28,9 @@ groups; the ``ahb_hwdata[3]`` buffer takes the BUFx4 of the core group nearest
 the pin (``spare_g064``, 18 um from it), because sign-off wants a buffer at
 every port that switches and the wire to the register block is 174 um. The
 script clears dont_touch on the cells it takes, destroys the wires of every
-net whose pins changed, routes incrementally and sets dont_touch again.
+net whose pins changed, sets dont_touch again and writes the patched database
+and DEF. The changed nets are then routed alone with every other net held
+(section 'Held routing').
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,10 @@ net whose pins changed, routes incrementally and sets dont_touch again.
 
 ``runs/spare-inventory.csv`` and ``runs/spare-inventory-jade_eco1.csv`` give
 the inventory by group and type before and after (``make spare-inventory``),
-and ``doc/spares-jade_eco1.png`` shows the groups and the cells in use.
+and ``doc/spares-jade_eco1.png`` shows the groups and the cells in use. The
+ECO's inventory that landed with ``eco-whole1`` had been written before the
+port buffer was added, and showed both buffers of ``spare_g064`` free; it was
+written again on the held routing and now shows one of them taken.
 
 Changed nets
 ------------
@@ -70,17 +75,46 @@ and the port net. Their wires after the ECO, from the script's report
    * - Net
      - Length
    * - ``eco1_data_3`` (port buffer to the register block)
-     - 173.6 um
+     - 172.2 um
    * - ``_028619_`` (block reset, one more load)
-     - 34.7 um
+     - 38.5 um
    * - ``ahb_hwdata[3]`` (pin to the buffer)
      - 27.2 um
    * - every other changed net
-     - 18.2 um or less
+     - 18.3 um or less
 
-The router made 3 violations in its first pass and none after its second; the
-frozen check counts 54 nets rerouted, so no net outside the change moved and
-the held-wire procedure of sign-off's closing notes was not needed.
+The lengths are those of the held routing (commit dd5dfcf), 615.5 um in all.
+The first, incremental route (run ``eco-whole1``) gave 173.6, 34.7 and 27.2 um
+for the first three.
+
+Held routing
+------------
+
+The first ECO routed the changed nets incrementally in the session that made
+the edits. Its router also moved one via of one neighbouring net
+(``net639``, an input buffer's net in the register block) by 0.048 um, so
+sign-off's frozen check counted 54 nets rerouted for the 53 changed (run
+``eco-whole1``). Since commit dd5dfcf the ECO stage runs three sessions, as
+sign-off's closing notes describe for held wiring (section 'ECOs'):
+
+1. ``flow/eco1.tcl`` makes the edits, destroys the changed nets' wires and
+   writes the patched database and its DEF.
+2. ``flow/eco1_route.tcl``, a scratch session, reads that DEF and turns each
+   of the other 124,519 nets into a special net whose special wires are its
+   present shapes: 2,610,002 segments, vias and patches, each net's shapes
+   held to its wire's bounding box. The global router then routes the 53
+   changed nets (615 um) and the detailed router makes 2 violations in its
+   first pass (one metal spacing each on M2 and M5) and none after its
+   second. The session writes the changed nets' wires as text.
+3. ``flow/eco1_wires.tcl`` puts those wires into the patched database, reads
+   each back and compares it with its text, and writes ``6_1_fill.odb``.
+
+``scripts/eco_nets_check.py`` then compares the final DEF with the base's:
+the 124,519 other nets' entries are equal word for word, the special nets
+(the supply grid) are equal, and each of the 53 changed nets carries the
+wiring that the scratch session routed. It fails the stage on any
+difference, and ``make check-negative`` shows it failing on a copy of the
+base's DEF with one via moved by 0.048 um (case ``eco-net-moved``).
 
 Mistakes found on the way
 -------------------------
@@ -142,6 +176,17 @@ outputs against the synthesized revision 1.1 RTL, gate simulation passes all
 nine runs of the patched testbench on the final netlist, and the mutants'
 survivors are 17, 27, 92 and 99, the released five less one (none in the
 revision 1.1 logic).
+
+Run ``eco-held1`` is the same command on the held routing (commit dd5dfcf,
+final DEF b5b5fdc6...): SIGNOFF PASS, 29 checks, in 27 minutes. The frozen
+check finds 0 cells added, removed, moved or resized and counts 53 nets
+rerouted, the changed nets and no other. Setup +18.6 ps at SS and hold +10.0
+ps at FF, 104.2 mW, IR drop 2.35% (VDD) and 2.12% (VSS), wire length
+717,135 um (15 um more than ``eco-whole1``), 0 router violations and no open
+net; equivalence again proves 21,092 of 21,092 registers and 102 of 102
+outputs, gate simulation passes every run, and the survivors are 17, 27, 92
+and 99 again. ``runs/signoff-slack-jade_eco1.csv`` now holds this run's
+figures; no corner or mode moved by more than 0.11 ps.
 
 Equivalence
 -----------
@@ -227,15 +272,35 @@ together judged 179 of the die's 294 windows, exactly the computed draw.
      - 64,302
 
 
+The held routing crosses the same 25 windows (computed from its DEF), and
+sign-off's draws for seeds 0, 599, 188 and 24 are the same on its DEF. Run
+``eco-held1`` (seed 0) and ``--only drc`` runs ``drc-eh599``, ``drc-eh188``
+and ``drc-eh24`` (``--out build/signoff-drc-eco-held-sN``, ``-j 3``) each
+passed with no marker in a judged rule, so all 25 windows that the changed
+nets cross are judged clean on the held routing too. The markers in the
+rules that stock blocks break too were 64,169, 64,307, 66,057 and 64,302.
+
 Views
 -----
 
 ``make views check-views`` for ``jade`` and ``make LEVEL=jade_eco1 views
 check-views`` for the ECO both passed. Every one of the twelve corner and
 mode figures, timed on the delivered parasitics, equals its sign-off run's
-(``base-whole2``, ``eco-whole1``) within 0.1 ps; the spare cells' open
+(``base-whole2``, ``eco-whole1``) within 0.1 ps. On the held routing the
+ECO's views were written and checked again (``eco-views2``, check-views
+passed in 281 s): all twelve figures equal ``eco-held1``'s to 0.1 ps; the spare cells' open
 outputs are the 1,121 (base) and 1,094 (ECO) unannotated drivers, none with a
 load.
+
+Sign-off's closing notes were corrected after this release's first views:
+with several corners loaded in one session, a block's fast timing view takes
+the slow clock-to-output and hides hold misses at the top. The views here are
+written one corner a session (``tools/views.mk``), and check-views fails
+unless the slow model's clock-to-output exceeds the fast one's. In
+``eco-views2`` the models give ``core_clk`` to ``m_axis_tvalid`` 237.4 ps at
+SS, 170.0 ps at TT and 132.7 ps at FF, so the fast view carries fast delays.
+The models are also written from constraints without a driving cell, as the
+notes ask.
 
 In the grade's views, hold at FF in shift had read 7.4 ps against sign-off's
 8.6 ps on the ``scan_in[0]`` path. The cause is the port budgets' reference
@@ -254,10 +319,8 @@ hold at FF in shift is a register path there (+10.0 ps in both), and
 Not done
 --------
 
-- The router moved one via of one neighbouring net (``net639``, an input
-  buffer's net in the register block) by 0.048 um, so the frozen check
-  counts 54 nets rerouted for 53 changed. The changed nets were not routed
-  alone with every other net held, as sign-off's closing notes describe for
-  that case; the base layers, pins and every cell are unchanged.
+- Done since: the changed nets are routed alone with every other net held
+  (section 'Held routing'), and the frozen check counts 53 nets rerouted
+  (``eco-held1``).
 - The own equivalence check does not prove the ECO netlist in one step
   (section 'Equivalence').

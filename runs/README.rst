@@ -860,3 +860,50 @@ that decided something.
      - 18,970
      - SIGNOFF PASS with the release bars, 29 checks, 31 minutes; final DEF
        3fe25efe..., figures equal to ``eco-whole1``'s
+   * - ``eco-held1``
+     - dd5dfcf
+     - ``signoff run signoff/jade_eco1.toml -j 8 --record``
+     - +18.6
+     - 0
+     - +10.0
+     - 0 (flow)
+     - 0
+     - 18,970
+     - ``019-eco1.rst``: the changed nets routed alone with every other net
+       held; SIGNOFF PASS, 29 checks, 27 minutes; frozen: 0 cells added,
+       removed, moved or resized, 53 nets rerouted; final DEF b5b5fdc6...
+   * - ``drc-eh599``, ``drc-eh188``, ``drc-eh24``
+     - dd5dfcf
+     - ``jade_eco1`` drc group, the 3 seeds of ``drc-e*``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``019-eco1.rst``: with ``eco-held1``, all 25 windows that the changed
+       nets cross judged, clean
+   * - ``eco-views2``
+     - dd5dfcf
+     - ``make LEVEL=jade_eco1 views check-views``
+     - +18.6
+     -
+     - +10.0
+     -
+     -
+     -
+     - ``019-eco1.rst``: all twelve figures equal ``eco-held1``'s within
+       0.1 ps; clock-to-output 237.4 ps at SS, 132.7 ps at FF
+   * - ``clean-8``
+     - dd5dfcf, clean clone
+     - ``make signoff SIGNOFF_FLAGS="--release --record"``
+     -
+     -
+     -
+     -
+     -
+     -
+     - every own check of ``jade`` passed (33 negative cases, ``eco-net-moved``
+       among them), then sign-off stopped with SIGNOFF ERROR: a release run
+       may not write the record, so the two flags cannot share a run; run
+       again as ``clean-9`` with the release bars alone

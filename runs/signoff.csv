@@ -48,7 +48,7 @@ jade_eco1,hold_slack_ns,0.010015
 jade_eco1,max_delays_ns,6.428
 jade_eco1,period_ns,0.952
 jade_eco1,power_mw,104.242
-jade_eco1,setup_slack_ns,0.018644
+jade_eco1,setup_slack_ns,0.018645
 jade_eco1,synth_cells,107302
 jade_eco1,timed_endpoints,86804
-jade_eco1,wire_length_um,717120
+jade_eco1,wire_length_um,717135

@@ -64,7 +64,7 @@ spare_g060,127.33,110.97,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g061,147.37,110.97,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g062,167.35,111.24,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g063,187.38,110.97,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g064,19.93,130.95,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g064,19.93,130.95,core_clk,3/3,1/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g065,27.38,130.95,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g066,47.36,130.95,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g067,67.34,131.22,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
