@@ -907,3 +907,17 @@ that decided something.
        among them), then sign-off stopped with SIGNOFF ERROR: a release run
        may not write the record, so the two flags cannot share a run; run
        again as ``clean-9`` with the release bars alone
+   * - ``g-whole-3``
+     - 2a19a7f
+     - ``signoff run signoff/jade_1100.toml -j 8 --record``
+     - +19.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 19,064
+     - ``016-release-1-2.rst``: the grade's released layout (DEF
+       da889757...) on this release's commit: SIGNOFF PASS, 29 checks, 28
+       minutes; the recorded figures equal ``g-whole-2``'s (no row of
+       ``runs/signoff.csv`` changed); frozen pins, pin order and outline
+       against the new base unchanged
