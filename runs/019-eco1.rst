@@ -188,6 +188,14 @@ outputs, gate simulation passes every run, and the survivors are 17, 27, 92
 and 99 again. ``runs/signoff-slack-jade_eco1.csv`` now holds this run's
 figures; no corner or mode moved by more than 0.11 ps.
 
+Run ``clean-10`` is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``
+from a clean clone of commit 1a05eab with an empty build folder and HOME.
+It built the base again to DEF da4f33a0... and the ECO again to DEF
+b5b5fdc6..., the same files as in ``base-whole2`` and ``eco-held1``, with
+the wiring check passing. The ECO's own checks passed, and sign-off with the
+release bars gave SIGNOFF PASS, 29 checks, with 53 nets rerouted and the
+figures of ``eco-held1``.
+
 Equivalence
 -----------
 

@@ -921,3 +921,32 @@ that decided something.
        minutes; the recorded figures equal ``g-whole-2``'s (no row of
        ``runs/signoff.csv`` changed); frozen pins, pin order and outline
        against the new base unchanged
+   * - ``clean-9``
+     - 2a19a7f, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``
+     - +18.6
+     - 0
+     - +10.0
+     - 0 (flow)
+     - 0
+     - 18,970
+     - jade's half passed: every own check (33 negative cases) and SIGNOFF
+       PASS with the release bars (28 checks), final DEF da4f33a0...; the
+       ECO built again to DEF b5b5fdc6... with the wiring check passing, and
+       then its views' check failed, rightly: that commit still carried the
+       figures of the first ECO layout in ``runs/signoff-slack-jade_eco1.csv``
+       (written anew in fe9f30b). Run again as ``clean-10``
+   * - ``clean-9g``
+     - the same clone, pulled to 1a05eab
+     - ``make signoff SIGNOFF_LEVELS=jade_1100``, release bars
+     -
+     -
+     -
+     -
+     -
+     -
+     - the grade's own checks passed and its DEF matched the released
+       SHA-256; sign-off was killed by the out-of-memory killer after 16 of
+       its checks had passed (none failed), because it ran beside ``clean-10``'s sign-off
+       of jade (each sign-off's main process held about 11 GB). Not run
+       again; the grade's release bars come from ``clean-10``
