@@ -950,3 +950,19 @@ that decided something.
        its checks had passed (none failed), because it ran beside ``clean-10``'s sign-off
        of jade (each sign-off's main process held about 11 GB). Not run
        again; the grade's release bars come from ``clean-10``
+   * - ``clean-10``
+     - 1a05eab, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``, all three
+       levels
+     - +18.6
+     - 0
+     - +10.0
+     - 0 (flow)
+     - 0
+     - 18,970
+     - every own check of every level passed (33 negative cases) and SIGNOFF
+       PASS with the release bars for ``jade`` (28 checks, DEF
+       da4f33a0...), ``jade_eco1`` (29 checks, DEF b5b5fdc6..., 53 nets
+       rerouted) and ``jade_1100`` (29 checks, DEF da889757..., setup +19.3
+       ps, hold +8.6 ps); 174 minutes, 22 GB left in the build folder; the
+       figures equal ``base-whole2``'s, ``eco-held1``'s and ``g-whole-3``'s
