@@ -3,12 +3,14 @@
 NUM_ENGINES ?= 2
 
 # Levels: jade, the base at 1.05 GHz with spare cells; jade_eco1, revision
-# 1.1 made in metal alone on jade's routed database; and jade_1100, the 1.1
-# GHz grade of release 1.2 in the same die and pins. LEVEL selects one, and
-# each builds in a folder of its own. jade and jade_1100 build from rtl/.
-# jade_eco1's RTL and testbench are copies with the patches in eco/ applied.
+# 1.1 made in metal alone on jade's routed database; jade_1100, the 1.1 GHz
+# grade of release 1.2 in the same die and pins; and jade_lp, revision 1.1
+# with gated memory clocks, laid out from synthesis in the same die and pins.
+# LEVEL selects one, and each builds in a folder of its own. jade and
+# jade_1100 build from rtl/. jade_eco1's RTL and testbench are copies with the
+# patches in eco/ applied, and jade_lp's have those of lp/ applied after them.
 LEVEL ?= jade
-LEVELS := jade jade_eco1 jade_1100
+LEVELS := jade jade_eco1 jade_1100 jade_lp
 ifeq ($(LEVEL),jade)
 BUILD := build
 DESIGN_FILE := design.json
@@ -36,8 +38,16 @@ LEVEL_INPUTS :=
 # metal'). It proves the synthesized revision 1.1 netlist against the RTL
 # instead, and sign-off's equiv proves the ECO netlist against that netlist.
 EQ_NETLIST = $(SYNTH_DIR)/jade.v
+else ifeq ($(LEVEL),jade_lp)
+BUILD := build/jade_lp
+DESIGN_FILE := designs/jade_lp.json
+FUNC_SDC := constraints/jade_func.sdc
+FLOW_CONFIG := flow/jade_lp/config.mk
+FLOW_CONFIG_FILES := flow/config.mk flow/jade/config.mk flow/jade_lp/config.mk
+LEVEL_INPUTS := flow/pins_from_list.tcl flow/jade_1100/pins.tcl flow/spares.tcl
+LEVEL_CTS_INPUTS := flow/cts_gates_pre.tcl flow/cts_gates_post.tcl
 else
-$(error LEVEL is jade, jade_eco1 or jade_1100, not $(LEVEL))
+$(error LEVEL is jade, jade_eco1, jade_1100 or jade_lp, not $(LEVEL))
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 LEVEL_SUFFIX := $(if $(filter jade,$(LEVEL)),,-$(LEVEL))
@@ -71,7 +81,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) $(FLOW_CONFIG_FILES) tools/flow.mk flow/layer_rc.tcl \
   flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl $(LEVEL_INPUTS)
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(LEVEL_CTS_INPUTS)
 ROUTE_INPUTS := tools/route_repair.tcl
 
 # revision 1.1 sources
@@ -93,7 +103,25 @@ $(ECO_SOURCES)/applied: $(STAMPS)/eco_sources.sum
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
 	touch $@
 
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(NUM_ENGINES) $(RTL_FILES),$(ECO_SOURCES_DONE)))
+# the low-power level's sources: revision 1.1's copies with the power patches
+# of lp/ applied after eco/'s, in the order of their names
+LP_SOURCES := build/jade_lp/src
+LP_PATCHES := $(ECO_PATCHES) $(sort $(wildcard lp/*.patch))
+LP_COPIED := $(ECO_COPIED) tests/cov
+LP_SOURCES_DONE := $(if $(filter jade_lp,$(LEVEL)),$(LP_SOURCES)/applied)
+$(eval $(call content_stamp,lp_sources,$(LP_PATCHES) $(shell find $(LP_COPIED) -type f 2>/dev/null | sort),))
+
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)/applied
+
+$(LP_SOURCES)/applied: $(STAMPS)/lp_sources.sum
+	rm -rf $(LP_SOURCES)
+	mkdir -p $(LP_SOURCES)
+	cp -r --parents $(wildcard $(LP_COPIED)) $(LP_SOURCES)
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(NUM_ENGINES) $(RTL_FILES),$(ECO_SOURCES_DONE) $(LP_SOURCES_DONE)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),,$(SYNTH_DIR)/jade.v))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),))
@@ -230,6 +258,12 @@ REPORT_STAGE ?= 5_route
 report-timing:
 	JADE_STAGE=$(REPORT_STAGE) $(call FLOW_SCRIPT,flow/report_timing.tcl)
 
+# setup at SS and hold at FF of the memory paths and the memory clock gates'
+# enables at one saved stage
+.PHONY: report-memory-paths
+report-memory-paths:
+	JADE_STAGE=$(REPORT_STAGE) $(call FLOW_SCRIPT,flow/memory_paths.tcl) 2>&1 | grep -E "^memory paths|setup SS|ERROR|Error"
+
 # cells and area added from synthesis to each saved stage, by class
 .PHONY: report-cell-growth
 GROWTH_NETLIST ?= $(SYNTH_DIR)/jade.v
@@ -278,6 +312,7 @@ SIGNOFF_LEVELS ?= $(LEVELS)
 LEVEL_CHECKS_jade := check-negative spare-inventory
 LEVEL_CHECKS_jade_eco1 := spare-inventory
 LEVEL_CHECKS_jade_1100 := released-layout
+LEVEL_CHECKS_jade_lp := released-layouts
 .PHONY: signoff signoff-level released-layout
 signoff:
 	for level in $(SIGNOFF_LEVELS); do \
@@ -306,6 +341,20 @@ RELEASED_GRADE_DEF_SHA256 := da889757e1e363e7dd3a7695e7c39833b244f239b77a3855cb2
 released-layout:
 	echo "$(RELEASED_GRADE_DEF_SHA256)  $(BUILD)/flow/jade_final.def" | sha256sum --check
 	$(MAKE) --no-print-directory LEVEL=jade final
+
+# The released levels do not move when jade_lp is added: each one's final DEF
+# must still be the one that its release signed off.
+RELEASED_DEF_SHA256_jade := da4f33a0b5ed07ca7ba78680bc63ef0cc6ebb6e8bc0429b380eb9113a87e4ba3
+RELEASED_DEF_SHA256_jade_eco1 := b5b5fdc6bede584e2d28f227b44db6afce35a86347bf4dfdeb3f0fbd6be194e4
+RELEASED_DEF_SHA256_jade_1100 := $(RELEASED_GRADE_DEF_SHA256)
+.PHONY: released-layouts
+released-layouts:
+	$(MAKE) --no-print-directory LEVEL=jade final
+	$(MAKE) --no-print-directory LEVEL=jade_eco1 final
+	$(MAKE) --no-print-directory LEVEL=jade_1100 final
+	echo "$(RELEASED_DEF_SHA256_jade)  build/flow/jade_final.def" | sha256sum --check
+	echo "$(RELEASED_DEF_SHA256_jade_eco1)  build/jade_eco1/flow/jade_final.def" | sha256sum --check
+	echo "$(RELEASED_DEF_SHA256_jade_1100)  build/jade_1100/flow/jade_final.def" | sha256sum --check
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
