@@ -33,6 +33,15 @@ add eco_sources "make --no-print-directory LEVEL=jade_eco1 eco-sources"
 add unit_regs_eco1 "bash build/jade_eco1/src/tests/regs/run.sh"
 add bench_eco1 "bash build/jade_eco1/src/tests/bench/run.sh"
 
+# gated memory clocks: the wrapper benches and their bad designs, the stream
+# ports, the covariance bench and the block testbench on the level's copies
+add lp_sources "make --no-print-directory LEVEL=jade_lp lp-sources"
+add lp_wrappers "bash tests/lp/run.sh"
+add lp_negative "bash tests/lp/negative.sh"
+add lp_stream "bash tests/lp/stream.sh"
+add unit_cov_lp "bash tests/lp/cov.sh"
+add bench_lp "bash build/jade_lp/src/tests/bench/run.sh"
+
 passed=0
 failed=0
 known=0
