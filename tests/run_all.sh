@@ -42,6 +42,11 @@ add lp_stream "bash tests/lp/stream.sh"
 add unit_cov_lp "bash tests/lp/cov.sh"
 add bench_lp "bash build/jade_lp/src/tests/bench/run.sh"
 
+# idle clock gates of the covariance lanes and the output core: the output
+# unit bench on the level's copy, and the gates' bad designs
+add unit_out_lp "bash tests/lp/out.sh"
+add lp_unit_gate_negative "bash tests/lp/unit_gate_negative.sh"
+
 passed=0
 failed=0
 known=0
