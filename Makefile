@@ -44,8 +44,11 @@ DESIGN_FILE := designs/jade_lp.json
 FUNC_SDC := constraints/jade_func.sdc
 FLOW_CONFIG := flow/jade_lp/config.mk
 FLOW_CONFIG_FILES := flow/config.mk flow/jade/config.mk flow/jade_lp/config.mk
-LEVEL_INPUTS := flow/pins_from_list.tcl flow/jade_1100/pins.tcl flow/spares.tcl
+LEVEL_INPUTS := flow/pins_from_list.tcl flow/jade_1100/pins.tcl flow/spares.tcl flow/jade_lp/global_place.tcl \
+  flow/padding.tcl flow/channel_blockage.tcl
 LEVEL_CTS_INPUTS := flow/cts_gates_pre.tcl flow/cts_gates_post.tcl
+LEVEL_ROUTE_HOOK := flow/jade_lp/route_post.tcl
+LEVEL_ROUTE_INPUTS := flow/jade_lp/route_post.tcl flow/vt_recover.tcl
 else
 $(error LEVEL is jade, jade_eco1, jade_1100 or jade_lp, not $(LEVEL))
 endif
@@ -61,6 +64,10 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
 include tools/flow.mk
+# A level's own routing hook sources the repair on extracted wires first.
+ifneq ($(LEVEL_ROUTE_HOOK),)
+LAYOUT_OPTIONS := POST_DETAIL_ROUTE_TCL=$(abspath $(LEVEL_ROUTE_HOOK))
+endif
 include tools/checks.mk
 include tools/equivalence.mk
 include tools/views.mk
@@ -82,7 +89,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/jade.v $(FUNC_SDC) $(FLOW_CONFIG_FILES) tools/f
   flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl $(LEVEL_INPUTS)
 CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(LEVEL_CTS_INPUTS)
-ROUTE_INPUTS := tools/route_repair.tcl
+ROUTE_INPUTS := tools/route_repair.tcl $(LEVEL_ROUTE_INPUTS)
 
 # revision 1.1 sources
 # The ECO level builds from copies of the RTL, the testbenches and their data,
@@ -262,7 +269,9 @@ report-timing:
 # enables at one saved stage
 .PHONY: report-memory-paths
 report-memory-paths:
-	JADE_STAGE=$(REPORT_STAGE) $(call FLOW_SCRIPT,flow/memory_paths.tcl) 2>&1 | grep -E "^memory paths|setup SS|ERROR|Error"
+	JADE_STAGE=$(REPORT_STAGE) $(call FLOW_SCRIPT,flow/memory_paths.tcl) > $(BUILD)/flow/memory_paths_$(REPORT_STAGE).log 2>&1 \
+	  || { tail -5 $(BUILD)/flow/memory_paths_$(REPORT_STAGE).log; exit 1; }
+	grep -E "^memory paths|setup SS" $(BUILD)/flow/memory_paths_$(REPORT_STAGE).log
 
 # cells and area added from synthesis to each saved stage, by class
 .PHONY: report-cell-growth
@@ -312,7 +321,7 @@ SIGNOFF_LEVELS ?= $(LEVELS)
 LEVEL_CHECKS_jade := check-negative spare-inventory
 LEVEL_CHECKS_jade_eco1 := spare-inventory
 LEVEL_CHECKS_jade_1100 := released-layout
-LEVEL_CHECKS_jade_lp := released-layouts
+LEVEL_CHECKS_jade_lp := released-layouts vt-footprints
 .PHONY: signoff signoff-level released-layout
 signoff:
 	for level in $(SIGNOFF_LEVELS); do \
@@ -358,6 +367,19 @@ released-layouts:
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
+
+# jade_lp swaps SLVT cells to LVT on the routed database, which keeps every
+# wire only if each pair of masters has one footprint
+VT_LEFS := --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lvt $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --slvt $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+.PHONY: vt-footprints
+vt-footprints:
+	$(PYTHON) scripts/vt_footprints.py $(VT_LEFS)
+
+# worst setup at SS and hold at FF of the memory paths, from a sign-off run
+.PHONY: memory-path-slack
+memory-path-slack:
+	$(PYTHON) scripts/memory_path_slack.py $(POWER_RUN)
 
 # spare cells by group and type, held to the base's places and masters
 .PHONY: spare-inventory

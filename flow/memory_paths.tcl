@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(JADE_STAGE).odb $::env(JADE_STAGE).sdc
 set_propagated_clock [all_clocks]
 if {[string match 5_* $::env(JADE_STAGE)] || [string match 6_* $::env(JADE_STAGE)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

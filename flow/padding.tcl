@@ -1,4 +1,4 @@
-# Padding round cells that pack into crowded clusters (trial script)
+# Padding round cells that pack into crowded clusters
 #
 # JADE_PAD_MASTERS names masters and JADE_PAD_INSTANCES instance patterns,
 # each pattern with an optional =N for its sites; JADE_PAD_SITES is the number

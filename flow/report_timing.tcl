@@ -1,4 +1,6 @@
 # Timing of a saved stage at both corners
+# The routed stages are timed on extracted wires, which the timer sees only
+# with -for_timing (or a SPEF written and read back).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(JADE_STAGE).odb $::env(JADE_STAGE).sdc
@@ -6,7 +8,7 @@ if {[string match 4_* $::env(JADE_STAGE)] || [string match 5_* $::env(JADE_STAGE
   set_propagated_clock [all_clocks]
 }
 if {[string match 5_* $::env(JADE_STAGE)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

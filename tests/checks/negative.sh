@@ -57,6 +57,15 @@ sed -E 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/jade_final.def > "$work/all_
 expect final-slvt-share "FAIL SLVT share" \
   python3 scripts/check_floorplan.py "$work/all_slvt.def" flow/config.mk --stage final
 
+# footprints: an SLVT master with one pin moved by 0.018 um
+lefs=/opt/orfs/flow/platforms/asap7/lef
+awk '/^MACRO NAND2xp5_ASAP7_75t_SL/ {inside = 1} inside && /PIN A/ {pin = 1}
+  inside && pin && /^ *RECT / && !moved {$2 = sprintf("%.3f", $2 + 0.018); $4 = sprintf("%.3f", $4 + 0.018); moved = 1}
+  {print}' "$lefs/asap7sc7p5t_28_SL_1x_220121a.lef" > "$work/pin_moved_SL.lef"
+expect vt-footprint "FAIL NAND2xp5_ASAP7_75t_SL: pin A" \
+  python3 scripts/vt_footprints.py --tech "$lefs/asap7_tech_1x_201209.lef" --lvt "$lefs/asap7sc7p5t_28_L_1x_220121a.lef" \
+  --slvt "$work/pin_moved_SL.lef"
+
 # The gate-level checks get a work folder of their own, so that the real
 # check's logs stay.
 gate=GATE_DIR=$work/gate

@@ -1,0 +1,4 @@
+# Padding and soft blockages before global placement
+
+source $::env(JADE_FLOW)/padding.tcl
+source $::env(JADE_FLOW)/channel_blockage.tcl
