@@ -50,8 +50,8 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only HTRANS[1] 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]"]
-reason = "bits 7:3 are reserved in every writable register (CONFIG, IRQ_STATUS, IRQ_ENABLE, CONTROL)"
+names = ["ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]"]
+reason = "bits 7:4 are reserved in every writable register (CONFIG, IRQ_STATUS, IRQ_ENABLE, CONTROL)"
 
 # clock-domain crossings
 [[crossing]]

@@ -46,6 +46,7 @@ add bench_lp "bash build/jade_lp/src/tests/bench/run.sh"
 # unit bench on the level's copy, and the gates' bad designs
 add unit_out_lp "bash tests/lp/out.sh"
 add lp_unit_gate_negative "bash tests/lp/unit_gate_negative.sh"
+add lp_survivors "bash tests/lp/survivors.sh"
 
 passed=0
 failed=0
