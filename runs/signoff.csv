@@ -52,3 +52,20 @@ jade_eco1,setup_slack_ns,0.018645
 jade_eco1,synth_cells,107302
 jade_eco1,timed_endpoints,86804
 jade_eco1,wire_length_um,717135
+jade_lp,bench_estimate_interval_cycles,4445
+jade_lp,bench_matrix_cycles,8811
+jade_lp,bench_pivot_turnaround_cycles,3
+jade_lp,cell_area_um2,19077.2
+jade_lp,core_area_um2,28030.6
+jade_lp,die_area_um2,28773.8
+jade_lp,die_aspect_ratio,1.49981
+jade_lp,excepted_endpoints,11966
+jade_lp,exceptions,17
+jade_lp,hold_slack_ns,0.00903
+jade_lp,max_delays_ns,6.428
+jade_lp,period_ns,0.952
+jade_lp,power_mw,73.2786
+jade_lp,setup_slack_ns,0.023633
+jade_lp,synth_cells,107573
+jade_lp,timed_endpoints,86906
+jade_lp,wire_length_um,729080
