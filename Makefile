@@ -403,6 +403,16 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) > $(POWER_BREAKDOWN).new
 	mv $(POWER_BREAKDOWN).new $(POWER_BREAKDOWN)
 
+# jade_lp's page adds each memory's clock duty and the plan's prediction,
+# which it computes again from revision 1.1's run eco-held1
+POWER_RUN_NAME ?= lp-whole3
+POWER_BEFORE ?= build/signoff-eco-held1
+.PHONY: power-breakdown-lp
+power-breakdown-lp:
+	$(PYTHON) scripts/power_lp.py $(POWER_RUN) --name $(POWER_RUN_NAME) --before $(POWER_BEFORE) --before-name eco-held1 \
+	  > runs/power-breakdown-jade_lp.rst.new
+	mv runs/power-breakdown-jade_lp.rst.new runs/power-breakdown-jade_lp.rst
+
 # equivalence proofs of surviving mutants
 .PHONY: formal
 formal:
