@@ -326,3 +326,85 @@ has not been made yet, the row says so.
        (negative case ``eco-net-moved``). The CI run's time and the clean
        ``make signoff`` of all three levels (record 'Revision 1.1 in
        metal').
+
+Low-power derivative jade_lp
+----------------------------
+
+The plan's section on the low-power level and its locked limits were read
+against ordinary operation, resets, mode changes and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The tree script hangs all of a memory's clock pins on one buffer fed
+       from the first pin's net. Behind one gate per pin that net holds only
+       the memory pin, so both ``rclk`` and ``wclk`` would land on whichever
+       gate comes first, and a load's reads or a snapshot's writes would get
+       no edge.
+     - serious
+     - In ``jade_lp`` each pin's gate takes the place of the memory's clock
+       buffer, one gate per pin, fed from the net that feeds the nearest
+       register's leaf buffer (``flow/cts_gates_pre.tcl``,
+       ``flow/cts_gates_post.tcl``). The released levels keep their path.
+     - The tree step's log hangs 18 gates, one on each memory clock pin.
+       Sign-off's gate-level simulation of the final netlist passes every
+       bench run (run ``lp-whole3``). The memory paths, each with one gated
+       end, have positive setup at SS and hold at FF after the tree and after
+       routing (``make report-memory-paths``; ``scripts/memory_path_slack.py``
+       on sign-off's timing; record 'jade_lp layout').
+   * - R25
+     - Gating behind a top-level parameter would leave sign-off's bench,
+       coverage, mutants and RTL check judging the ungated RTL against a
+       gated netlist, because the testbench instantiates ``jade`` with its
+       defaults.
+     - serious
+     - The power changes reach ``jade_lp`` only as patches applied to copies
+       (``lp/``), after revision 1.1's, and ``designs/jade_lp.json`` names
+       the copies.
+     - Sign-off's rtl and equiv checks on ``jade_lp`` (run ``lp-whole3``).
+       ``make released-layouts`` rebuilt ``jade``, ``jade_eco1`` and
+       ``jade_1100`` from an emptied stage folder to their released DEFs
+       after the level was added (run ``rebuild-released``).
+   * - R26
+     - ``[power]`` left the mode and the run open, so a figure from scan
+       shift or from an idle tail could pass 80.0 mW with nothing saved.
+     - serious
+     - The locked ``[power]`` names mode ``func`` and the run
+       ``test=workload``, and a locked goal holds ``workload_ns`` between
+       48,000 and 50,500.
+     - Sign-off's power and goals checks on ``jade_lp`` (run ``lp-whole3``:
+       ``workload_ns`` 49,234).
+   * - R27
+     - A fourth level would overrun CI and the machine: CI took 80 minutes
+       idle and 159 beside other runs, clean-10 took 174 minutes for three
+       levels, and two sign-offs side by side have been killed for memory.
+     - serious
+     - Sign-off runs stay one at a time. CI runs ``jade_lp``'s function
+       groups and its flow to GDS after the other levels, and its header
+       says what it leaves to ``make signoff``. Each level can be run alone
+       (``SIGNOFF_LEVELS``). The first synthesized count, 107,844 cells, is
+       under the 110,000 that one sign-off fits.
+     - The stop's CI run and its time. The clean ``make signoff`` of all
+       four levels is not yet run (README, section 'Release 1.4').
+   * - R28
+     - The input stream loads its skid words on the edge where beat 0
+       arrives, and the output stage's load follows ``m_axis_tready`` in the
+       same cycle, so a unit gate there would drop a frame or repeat or lose
+       a result word.
+     - serious
+     - The skid buffer, the ready flop and the output stage stay outside
+       every gate, the input stream gets none, and the output unit's core is
+       gated from its own registered state.
+     - ``tests/lp/stream.sh`` on ``jade_lp``'s RTL: beat 0 after idle gaps
+       of 300 to 3,000 cycles, each taken in its first cycle, and
+       ``m_axis_tready`` held low across the end of a result and across the
+       output core's gate closing, every result word delivered once. The
+       locked testbench's stream runs pass on the RTL and in sign-off's gate
+       simulation.

@@ -837,6 +837,88 @@ A few things in ``flow/eco1.tcl`` need care when it is copied:
   takes ``spare_g`` groups near its logic, and the inventory of the level it
   starts from shows what is free.
 
+The low-power level jade_lp
+--------------------------
+
+The level ``jade_lp`` is revision 1.1 with lower power, for the SoC's next
+build. Software sees no difference from ``jade_eco1``: the registers, the
+interrupts, ``VERSION`` (0x0101_0002), the streams and the cycle counts are
+the same. It has the same die, pins, supply straps and port budgets, and
+fits the same slot, so the SoC's floorplan and grid do not change. It is a
+new layout from synthesis, though, so its views must replace ``jade``'s or
+``jade_eco1``'s everywhere, and its timing models differ in detail.
+``make LEVEL=jade_lp views`` writes them in ``build/jade_lp/views/`` under
+the usual file names.
+
+Inside, every memory clock pin has a clock gate of its own that passes an
+edge only in a cycle that uses the memory, the covariance lanes and the
+output unit's core are gated while they are idle, and SLVT cells off the
+critical paths became LVT after routing (JADE block specification, section
+'Low-power level jade_lp'). The gates' test enable is ``scan_en``, as for the
+block's other gates. While ``scan_en`` is high every gate passes every edge,
+so the memories are clocked on each shift edge with whatever enables the
+chains hold, as in the other levels. The memories' contents are therefore not
+kept through scan shift, in any level.
+
+On the workload at SS, sign-off gives 73.3 mW for one copy (run
+``lp-whole3``), against 104.2 mW for ``jade`` and ``jade_eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``jade_eco1`` (mW)
+     - ``jade_lp`` (mW)
+   * - Standard cells
+     - 28.0
+     - 26.1
+   * - Memories, from their Liberty views
+     - 52.2
+     - 23.2
+   * - Memories, the power that the specification states
+     - 24.0
+     - 24.0
+   * - Block
+     - 104.2
+     - 73.3
+   * - Four copies
+     - 417
+     - 293
+
+We suggest that the SoC budgets 73.3 mW for each copy of ``jade_lp``, about
+116 mA at 0.63 V, and 293 mW for the four. Sign-off judged the block's static
+drop at that power: 1.45% on ``VDD`` (9.1 mV, worst at ``u_bank5``) and 1.30%
+on ``VSS``, which leaves 1.55% and 1.70% of the 3% for the SoC's share. The
+memories' figures rest on their typical Liberty views, as for every level.
+The figure is that of the whole workload run (49,234 ns). An idle copy was
+not measured; its memories and gated units then get no clock edges.
+
+The block closes with +23.6 ps of setup slack at SS and +9.0 ps of hold slack
+at FF (run ``lp-whole3``), and its views time every corner and mode within
+0.1 ps of sign-off (run ``lp-views``). The port arcs differ from
+``jade_eco1``'s, because the output unit now sits in the north-east, farther
+from the result pins on the east edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc at SS (FF)
+     - ``jade_eco1``
+     - ``jade_lp``
+     - Budget
+   * - Clock to ``m_axis_tvalid``
+     - 237.4 ps (132.7 ps)
+     - 334.4 ps (194.6 ps)
+     - 380 ps
+   * - Setup of ``s_axis_tvalid``
+     - 289.6 ps (160.4 ps)
+     - 318.0 ps (170.4 ps)
+     - 430 ps
+
+Both stay inside the budgets that the SoC was given, so the SoC's own paths
+to and from the streams need no change, but a top timed with ``jade``'s
+models must be timed again with ``jade_lp``'s.
+
 Known limits and open items
 ---------------------------
 

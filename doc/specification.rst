@@ -15,7 +15,9 @@ group. Every target holds at the SS corner (0.63 V, 100 C) with 5% on-chip
 variation, and hold is also met at FF. A faster grade of the same block runs
 at 1.1 GHz (section 'Speed grade 1.1 GHz'). Revision 1.1 of the block adds
 one interrupt and is made in metal alone on spare cells of the base (section
-'Spare cells and revision 1.1').
+'Spare cells and revision 1.1'). The low-power level of revision 1.1 gates the
+memories' clocks to the cycles that use them (section 'Low-power level
+jade_lp').
 
 This page gives the block as a whole: its units, formats, internal interfaces,
 clocks and resets, floorplan and budgets. Each unit's own section follows it.
@@ -535,6 +537,14 @@ Levels
      - ``rtl/``
      - the layout of release 1.2, without spare cells
      - section 'Speed grade 1.1 GHz'
+   * - ``jade_lp``
+     - 1.1 at 1.05 GHz, low power
+     - ``rtl/`` with the patches in ``eco/`` and then ``lp/`` applied to a
+       copy
+     - built by the flow from synthesis, with spare cells, in ``jade``'s die,
+       pins and macro places
+     - those of ``jade``, and at most 80.0 mW on the workload (section
+       'Low-power level jade_lp')
 
 Revision numbers are those that ``VERSION`` reads, and they are apart from
 the numbers of the releases. ``rtl/`` and ``tb/`` stay as they are, so
@@ -707,3 +717,111 @@ integration notes give the spares that are left (section Spare cells).
 .. include:: spec/output.rst
 
 .. include:: spec/resets.rst
+
+Low-power level jade_lp
+-----------------------
+
+Half of the block's power at SS on the workload is the memories' clock
+energy. Each clock pin of a memory draws 1.345 pJ on every edge, whether its
+port is enabled or not, and the workload uses a bank port in about 46% of
+cycles and an input buffer in about 20%. ``jade_lp`` is revision 1.1 with the
+memory clocks gated to the cycles that use them, two idle unit gates and a
+threshold-voltage recovery after routing. Software sees no difference from
+``jade_eco1``: the registers, the interrupts and ``VERSION`` (0x0101_0002)
+are the same, and so are the estimate interval (4,445 cycles), the matrix
+cycles (8,811) and the pivot turnaround (3 cycles) on the workload.
+
+The changes reach the level as patches on copies of revision 1.1, in the
+order of their names, so that the released levels and the locked testbench
+stay as they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Change
+   * - ``lp/01-cov_bench_scan_en.patch``
+     - the covariance unit bench ties the wrappers' new ``scan_en`` low
+   * - ``lp/memory_clock_gates.patch``
+     - a clock gate on every memory clock pin, in ``jade_bank`` and
+       ``jade_inbuf``
+   * - ``lp/unit_gates.patch``
+     - idle gates on the covariance lanes and the output unit's core
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Every memory clock pin has a gate of the project's module
+(``jade_clock_gate``) of its own. A bank's ``rclk`` is enabled by its
+``rd_en`` and its ``wclk`` by its ``wr_en``, and a buffer's ``clk`` by its
+chip enable (``wr_en | rd_en``), which are the signals that drive the
+memory's enable pins, so a memory never has an enable in a cycle whose edge
+is stopped. The memory's output holds between reads, and nothing reads it
+except in the cycle after a read, so read data is still valid two cycles after
+``rd_en``. The gates' test enable is ``scan_en``, as for the block's other
+gates, so every memory is clocked on every shift edge.
+
+Each wrapper asserts on every cycle that a port is enabled only where its
+gate passes the edge, that each gated clock rises only in a cycle with an
+access of its own port or in shift, that the memory's output changes only
+after an enabled read, and that ``rd_data`` changes only two cycles after
+``rd_en``.
+
+Idle unit gates
+~~~~~~~~~~~~~~~
+
+Two units had registers on the free clock that do nothing for long
+stretches of the workload (record 'Power plan for jade_lp'):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Registers
+     - Enable
+   * - Covariance lanes (one gate a lane)
+     - 2,024
+     - ``issue_valid``, the four cycles after it or after a reset
+       (``lanes_draining``), ``return_valid[1]`` of the load (its read data
+       enters the last stage), or reset
+   * - Output unit's core (sequencer, multiply control, divider, CORDIC)
+     - 755
+     - ``start``, ``running``, the three cycles after it (``draining``), or
+       reset
+
+Both enables come from the unit's own registers, so the gate is open in the
+cycle before every edge at which a gated register loads a new value. Each
+gate has an assertion that every register behind it would hold on the edges
+that the gate stops. The output core's multiply operands, products and sums
+(297 registers) stay on the free clock, because they follow the register
+file's read ports every cycle, and those move between estimates. The input
+stream, its skid buffer and ready flop, and the output stage get no gate:
+their loads follow ``s_axis_tvalid`` and ``m_axis_tready`` in the same cycle,
+so a gate opened from registered state would lose or repeat a word.
+
+Clock tree of jade_lp
+~~~~~~~~~~~~~~~~~~~~~
+
+The released levels take the memory clock pins off the tree before it is
+built and hang each memory on a buffer of its own, fed from the net that
+feeds the leaf buffer of its nearest register. In ``jade_lp`` each pin's gate
+takes that buffer's place, one gate per pin and fed from the same net
+(``flow/cts_gates_pre.tcl``, ``flow/cts_gates_post.tcl``), so the gate's
+delay replaces the buffer's. The gate becomes an ``ICGx8DC``, because a
+memory clock pin is 25 fF and the RTL's x1 gate would give it an edge of about
+270 ps at SS. The wrappers' registers and the lanes stay on the free or unit
+clock, so every memory path has exactly one gated end.
+
+Threshold voltage after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the repair on extracted wires, ``flow/vt_recover.tcl`` swaps SLVT cells
+to their LVT twins, largest setup room first, wherever the worst setup slack
+through the cell at SS stays at least 30 ps and no endpoint's hold at SS or
+FF falls under 5 ps or its starting slack. Clock-tree cells and memories are
+never swapped. An SLVT cell and its LVT twin have the same size, pins and
+obstructions in the kit's LEF (``scripts/vt_footprints.py``), so a swap
+changes no wire. Downsizing is left out, because a smaller cell has another
+footprint and would need new routing.

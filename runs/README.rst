@@ -966,3 +966,85 @@ that decided something.
        rerouted) and ``jade_1100`` (29 checks, DEF da889757..., setup +19.3
        ps, hold +8.6 ps); 174 minutes, 22 GB left in the build folder; the
        figures equal ``base-whole2``'s, ``eco-held1``'s and ``g-whole-3``'s
+   * - ``lp-1``
+     - 1308e50, memory clock gates
+     - GDS
+     - +24.4
+     - 0
+     - +6.3
+     - 13 (flow)
+     - 0
+     - 
+     - ``020-jade-lp.rst``: first layout of ``jade_lp``, jade's settings;
+       107,844 cells synthesized; sign-off ``--only slack,electrical`` and
+       ``--only power,goals`` (75.3 mW; goals erred for want of the other
+       groups' figures)
+   * - ``lp-pad1`` to ``lp-pad5``, ``lp-blk3``
+     - working tree, trial settings
+     - detailed route
+     - (flow)
+     - 
+     - 
+     - 1, 1, 3, 0, 4
+     - 0
+     - 
+     - ``020-jade-lp.rst``: padding and a soft blockage against the
+       overflow; ``lp-pad4`` left none
+   * - ``lp-3``
+     - 297842f, with the unit gates
+     - GDS
+     - +25.7
+     - 0
+     - +9.0
+     - 5 (flow)
+     - 0
+     - 
+     - ``020-jade-lp.rst``: 107,583 cells; sign-off ``--only
+       slack,electrical,power``: 74.0 mW
+   * - ``lp-t6`` to ``lp-t9``
+     - working tree, trial settings
+     - detailed route
+     - (flow)
+     - 
+     - 
+     - 4, 31, 2, 0
+     - 0
+     - 
+     - ``020-jade-lp.rst``: a congestion target of 0.90 (``lp-t9``) left no
+       edge over
+   * - ``lp-whole1``
+     - 892dd0c's layout (DEF 7b9f5f7e...)
+     - sign-off, ``--record``
+     - +23.6
+     - 0
+     - +9.0
+     - 0 (flow)
+     - 0
+     - 19,077
+     - ``020-jade-lp.rst``: SIGNOFF FAIL on structure alone (an allow entry
+       for ``ahb_hwdata[3]``, which revision 1.1 reads); 73.3 mW, drop
+       1.45%; mutants 6, 17, 27, 92, 99 survive
+   * - ``rebuild-released``
+     - working tree after 61aed56
+     - GDS of ``jade``, ``jade_eco1``, ``jade_1100``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the three released levels rebuilt from emptied stage folders; each
+       final DEF equal to its released SHA-256
+   * - ``lp-whole2``
+     - the same layout
+     - sign-off, ``--record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped: the disk filled during the run (trial build folders), and
+       power, ir, sdc, exceptions, clocks, constrained and drc could not
+       run. Space was freed and the run started again as ``lp-whole3``
+
