@@ -772,7 +772,7 @@ Idle unit gates
 ~~~~~~~~~~~~~~~
 
 Two units had registers on the free clock that do nothing for long
-stretches of the workload (record 'Power plan for jade_lp'):
+stretches of the workload (page 'Power plan for jade_lp'):
 
 .. list-table::
    :header-rows: 1

@@ -1047,4 +1047,82 @@ that decided something.
      - stopped: the disk filled during the run (trial build folders), and
        power, ir, sdc, exceptions, clocks, constrained and drc could not
        run. Space was freed and the run started again as ``lp-whole3``
-
+   * - ``lp-whole3``
+     - 892dd0c's layout (DEF 7b9f5f7e...)
+     - sign-off, ``--record``
+     - +23.6
+     - 0
+     - +9.0
+     - 0 (flow)
+     - 0
+     - 19,077
+     - ``020-jade-lp.rst``: SIGNOFF PASS, 29 checks, 33 minutes; 73.3 mW on
+       the workload (limit 80.0), drop 1.45% and 1.30%
+   * - ``drc-lp-s29451`` and 10 more seeds
+     - the same GDS
+     - ``--only drc``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``020-jade-lp.rst``: with ``lp-whole3``, all 294 windows judged,
+       clean
+   * - ``lp-views``
+     - 85e1dcf
+     - views and their check
+     - +23.6
+     - 
+     - +9.0
+     - 
+     - 
+     - 
+     - twelve figures equal to ``lp-whole3``'s within 0.1 ps after the check's
+       shift session timed the registers behind gates (before: 26.2 ps hold
+       at SS in shift against 22.4)
+   * - ``lp-release1``
+     - e0e4f88, working build
+     - sign-off, ``--release``
+     - +23.6
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 19,077
+     - SIGNOFF PASS with the release bars, 30 checks, figures equal to
+       ``lp-whole3``'s
+   * - ``rel14-jade_eco1``
+     - 3c6a5a4, working build
+     - sign-off, ``--release``
+     - +18.6
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS with the release bars, 30 checks, figures equal to
+       ``eco-held1``'s
+   * - ``rel14-jade``
+     - the same
+     - sign-off, ``--release``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - killed by the out-of-memory killer after 3 checks had passed, while
+       the views of ``jade`` and ``jade_eco1`` were checked beside it; run
+       again as ``rel14b-jade``
+   * - ``views-check-14``
+     - 85e1dcf
+     - views and their check, ``jade`` and ``jade_eco1``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the new shift session: all twelve figures of each equal their
+       sign-off runs' within 0.1 ps
