@@ -1126,3 +1126,26 @@ that decided something.
      - 
      - the new shift session: all twelve figures of each equal their
        sign-off runs' within 0.1 ps
+   * - ``rel14-jade_1100``
+     - 3c6a5a4, working build
+     - sign-off, ``--release``
+     - +19.3
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS with the release bars, 30 checks, figures equal to
+       ``g-whole-3``'s
+   * - ``rel14b-jade``
+     - 4441947, working build
+     - sign-off, ``--release``
+     - +18.6
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS with the release bars, 29 checks, figures equal to
+       ``base-whole2``'s
+
