@@ -242,6 +242,9 @@ eco_copy() {
 }
 copy=$(eco_copy ready_early)
 expect eco-bench-ready-early "^ready +FAIL" bash "$copy/tests/bench/run.sh" ready
+# each copy with its simulator build is about 170 MB: it goes once its log is
+# written
+rm -rf "$copy"
 declare -A regs_messages=(
   [regs_ready_early]="IRQ_STATUS READY 1, expected 0, STATUS 10 then 10"
   [regs_ready_on_rise]="IRQ_STATUS READY 1, expected 0"
@@ -257,6 +260,7 @@ declare -A regs_messages=(
 for bad in "${!regs_messages[@]}"; do
   copy=$(eco_copy "$bad")
   expect "eco-$bad" "${regs_messages[$bad]}" bash "$copy/tests/regs/run.sh"
+  rm -rf "$copy"
 done
 
 # spare inventory: a spare cell moved in a copy of the base's DEF
