@@ -1149,3 +1149,61 @@ that decided something.
      - SIGNOFF PASS with the release bars, 29 checks, figures equal to
        ``base-whole2``'s
 
+   * - ``g-views-14``
+     - 17f4dcc, working build
+     - views and their check, ``jade_1100``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the new shift session: eleven of twelve figures equal ``g-whole-2``'s
+       within 0.2 ps; hold at FF in shift 7.4 ps against 8.6 ps on the
+       ``scan_in[0]`` path, as in ``g-views-2``
+   * - ``ci-14a``
+     - 2bc8bc2, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 145 minutes with ``clean-11`` beside it from its 38th
+       minute; free disk 65 GB at the start and 25 GB at the end, build
+       folder 27 GB
+   * - ``clean-11``
+     - 2bc8bc2, clean clone, empty build and HOME
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``
+     - +18.6
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 
+     - ``jade``: every own check of the level, then SIGNOFF PASS with the
+       release bars, 28 checks (the lock check not applicable in a clone
+       away from the working tree; ``signoff lock`` gave LOCK PASS on the
+       same files in the working tree), final DEF da4f33a0...,
+       figures equal to ``base-whole2``'s. ``jade_eco1``'s sign-off was then
+       killed by the out-of-memory killer while ``ci-14a``'s layout groups
+       ran beside it; the run stopped there
+   * - ``clean-11b``
+     - 2bc8bc2, the same clone and build folder, new empty HOME
+     - ``make signoff SIGNOFF_LEVELS="jade_eco1 jade_1100 jade_lp"
+       SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``
+     - +23.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 
+     - alone on the machine, 168 minutes: every own check of each level,
+       then SIGNOFF PASS with the release bars for ``jade_eco1`` (29
+       checks, DEF b5b5fdc6..., figures equal to ``eco-held1``'s),
+       ``jade_1100`` (29 checks, built from synthesis to DEF da889757...,
+       figures equal to ``g-whole-3``'s) and ``jade_lp`` (29 checks, built
+       from synthesis to DEF 7b9f5f7e..., 73.3 mW, figures equal to
+       ``lp-whole3``'s); slack columns are ``jade_lp``'s. No committed file
+       changed in the clone
