@@ -246,7 +246,7 @@ has not been made yet, the row says so.
        (``bash tests/regs/run.sh``, runs ``jade_1100_seed1`` to
        ``jade_1100_seed4`` and ``jade_1100_random_start``, least launch margin
        0.683 ns). At 10 cycles (``bash tests/regs/run.sh short_core_reset``)
-       it fails on 37 of 169 launches per run, least margin -0.226 ns.
+       it fails on 64 and 52 of 313 launches, least margin -0.226 ns.
    * - R18
      - About 76 mW of the 104.2 mW of run ``whole-5`` scales with the clock,
        so the grade draws at least 107.8 mW and the SoC's four-copy figure of
@@ -408,3 +408,33 @@ against ordinary operation, resets, mode changes and the budgets.
        output core's gate closing, every result word delivered once. The
        locked testbench's stream runs pass on the RTL and in sign-off's gate
        simulation.
+
+Findings after release 1.4
+--------------------------
+
+Two faults were found in RTL that every level carries, one in the output
+unit's pairing and one in the register block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - After a core release the core took a configuration word that the
+       fabric had loaded before it saw the release. A ``CONFIG`` write that
+       ended just before the release, or a fabric reset just after it, was
+       lost for the frames that followed, and ``s_axis_tready`` rose under
+       the old configuration.
+     - serious
+     - The configuration handshake launches a word only while the fabric
+       sees the core out of reset (specification, section Resets).
+     - Register block unit bench (``bash tests/regs/run.sh``, all ten runs
+       at both grades, and revision 1.1's copy): per run 40 writes ending
+       20 to 220 ps before the release, 72 fabric resets around it and 32
+       core resets inside a fabric reset, each checked for the value that the
+       core holds when ``cfg_valid`` rises.

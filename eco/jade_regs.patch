@@ -1,6 +1,6 @@
 --- a/rtl/jade_regs.sv
 +++ b/rtl/jade_regs.sv
-@@ -54,9 +54,9 @@
+@@ -55,9 +55,9 @@
    localparam logic [15:0] MAPPED   = 16'b0011_0111_0111_1111;
    localparam logic [15:0] WRITABLE = 16'b0000_0000_0011_1100;
  
@@ -12,7 +12,7 @@
  
    localparam logic [2:0]  DEFAULT_MAX_PATHS     = 3'd4;
    localparam logic [7:0]  DEFAULT_REL_THRESHOLD = 8'h20;
-@@ -107,7 +107,7 @@
+@@ -108,7 +108,7 @@
    logic [2:0]  config_max_paths;
    logic [7:0]  config_rel_threshold;
    logic [15:0] config_abs_floor;
@@ -21,7 +21,7 @@
    logic [2:0]  max_paths_written;
  
    jade_clock_gate u_settings_gate (
-@@ -140,7 +140,7 @@
+@@ -141,7 +141,7 @@
          config_abs_floor <= ahb_hwdata[31:16];
        end
        if (write_irq_enable) begin
@@ -30,7 +30,7 @@
        end
      end
    end
-@@ -285,18 +285,38 @@
+@@ -289,18 +289,38 @@
      end
    end
  
@@ -73,7 +73,7 @@
      end
    end
  
-@@ -314,8 +334,8 @@
+@@ -318,8 +338,8 @@
      registers[ID] = ID_VALUE;
      registers[VERSION] = VERSION_VALUE;
      registers[CONFIG] = {config_abs_floor, config_rel_threshold, 5'd0, config_max_paths};

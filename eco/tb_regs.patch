@@ -9,16 +9,18 @@
  # short_core_reset it runs the grade with a core reset one cycle short, and
  # with tight_event_latency it holds the grade's events to 33 core cycles, one
  # under the worst that the grade's runs measure. Both must fail.
-@@ -18,10 +19,11 @@
+@@ -18,12 +19,13 @@
      echo "PASS $name: $(grep 'regs bench:' "$log")"
      echo "    $(grep 'reset lengths:' "$log")"
      echo "    $(grep 'event latency:' "$log")"
 +    echo "    $(grep 'ready:' "$log")"
+     echo "    $(grep 'core release:' "$log")"
+     echo "    $(grep 'status after release:' "$log")"
    else
      echo "FAIL $name, see $log"
-     grep -m 5 -E 'ERROR|error' "$log" | sed 's/^/    /'
--    grep -E 'reset lengths:|event latency:|regs bench:' "$log" | sed 's/^/    /'
-+    grep -E 'reset lengths:|event latency:|ready:|regs bench:' "$log" | sed 's/^/    /'
+     grep -m 8 -E 'ERROR|error' "$log" | sed 's/^/    /'
+-    grep -E 'reset lengths:|event latency:|core release:|status after release:|regs bench:' "$log" | sed 's/^/    /'
++    grep -E 'reset lengths:|event latency:|ready:|core release:|status after release:|regs bench:' "$log" | sed 's/^/    /'
      failed=$((failed + 1))
    fi
  }
@@ -188,8 +190,8 @@
            if (irq !== 1'b0) begin
              fail("irq after a quiet reset");
            end
-@@ -1162,6 +1246,331 @@
-     write_word(IRQ_STATUS, 32'h7);
+@@ -1320,6 +1404,331 @@
+     end
    endtask
  
 +  // CONFIG words for the READY tests, all known to the torn-word check
@@ -520,25 +522,25 @@
    // With +random_start the flip-flops that have no reset, and the two
    // requests until their first edge, start from random values instead of
    // unknown ones.
-@@ -1237,6 +1646,9 @@
+@@ -1395,6 +1804,9 @@
      test_event_resets();
      test_transfer_across_reset();
      test_event_stream();
 +    if (ready_tests) begin
 +      test_ready();
 +    end
-     settle();
-     if (torn_words != 0) begin
-       fail($sformatf("%0d torn configuration words", torn_words));
-@@ -1248,6 +1660,7 @@
+     test_late_config();
+     test_core_release_in_fabric_reset();
+     test_core_reset_in_fabric_reset();
+@@ -1409,6 +1821,7 @@
        fail("no report launch after a core reset was checked");
      end
      finish_event_latency();
 +    finish_ready();
+     finish_release();
      $display("reset lengths: core %0d cycles of %0.3f ns, fabric %0d cycles; %0d first launches, least settle margin %0.3f ns",
               core_reset_cycles, core_period, FABRIC_RESET_CYCLES, launches_checked, least_settle_margin);
-     $display("regs bench: %0d failures, %0d error responses, %0d wait cycles, core phase %0.3f ns, fabric phase %0.3f ns",
-@@ -1342,4 +1755,156 @@
+@@ -1504,6 +1917,157 @@
      end
    end
  
@@ -693,5 +695,6 @@
 +      status_last = u_dut.registers[STATUS >> 2][1:0];
 +    end
 +  end
-+
- endmodule
+   // cfg_valid after each core release. s_axis_tready follows cfg_valid by
+   // one core edge, so the ready time is the rise plus one core period.
+   realtime     core_pin_released = 0.0;

@@ -1,6 +1,7 @@
 // Register block: software's view of JADE over AHB-Lite on fabric_clk. The
 // configuration is held here and sent to the core again and again by
-// handshake, so a reset of either side heals by itself within a round trip.
+// handshake while the fabric sees the core out of reset, so a reset of either
+// side heals by itself within a round trip of the release.
 // The core sends its event counts and engine figures back the same way, and
 // they accumulate into counters, interrupt status and the figure registers.
 module jade_regs #(
@@ -158,6 +159,9 @@ module jade_regs #(
   assign core_in_reset = !core_running;
 
   // configuration to the core
+  // Words are launched only while the fabric sees the core running. A word
+  // loaded before the fabric saw a core release may hold a value that a later
+  // write or a fabric reset replaced, and it would still set cfg_valid.
   logic        config_ready;
   logic        config_received;
   logic [26:0] config_core;
@@ -168,7 +172,7 @@ module jade_regs #(
   ) u_config_handshake (
     .src_clk   (fabric_clk),
     .src_rst_n (fabric_rst_n),
-    .src_valid (1'b1),
+    .src_valid (core_running),
     .src_data  ({config_abs_floor, config_rel_threshold, config_max_paths}),
     .src_ready (config_ready),
     .dst_clk   (core_clk),

@@ -14,9 +14,13 @@ has opened. ``test_mode`` bypasses both synchronisers.
 The domains meet only in the register block, through two request and
 acknowledge handshakes. One carries the configuration from the fabric to the
 core, and the other carries a report word (event counts since the last word and
-the two engine figures) from the core to the fabric. Both run all the time. As
-soon as one round trip ends, the source loads a fresh word and raises its
-request again. A reset clears the request and the received copy on its own
+the two engine figures) from the core to the fabric. The report handshake runs
+all the time, and the configuration handshake whenever the fabric sees the core
+out of reset. As soon as one round trip ends, the source loads a fresh word and
+raises its request again. The fabric launches no configuration word while it
+sees the core in reset, so every word that the core takes after a release was
+loaded after the fabric saw that release, with every write and fabric reset
+before it. A reset clears the request and the received copy on its own
 side, but never the held word, so a destination copies either the old word or
 the new one. The destination's acknowledge keeps following the request through
 a destination reset. A word that arrives during the reset is acknowledged and
@@ -52,8 +56,9 @@ Fabric reset alone
 * ``ahb_hreadyout`` and ``ahb_hresp`` fall at once, because they are gated
   after their flip-flops by the synchronised reset. ``irq`` and every register
   clear on the first fabric edge, and ``CONFIG`` returns to its defaults.
-* A data phase that is open across the reset is not performed. It ends with the
-  two-cycle ERROR response once the domain leaves reset.
+* A transfer whose data phase is open across the reset is not performed. It
+  ends with the two-cycle ERROR response once the domain leaves reset. An IDLE
+  or BUSY data phase ends with OKAY instead.
 * The configuration request falls. The core keeps the word it holds and keeps
   ``cfg_valid`` high, so it finishes its frames with the old configuration.
   After the release the defaults go out as the next word, and the stream input
@@ -117,6 +122,13 @@ fabric cycles after a transfer starts. With the fabric reset cut to 5 cycles
 or the core reset cut to 2, it fails on most seeds. That bench cannot show metastability, so
 the third synchroniser edge in each figure is covered by this derivation only.
 
+The same bench races the configuration against a core release. In each run a
+``CONFIG`` write ends 20 to 220 ps before ``core_rst_n`` rises (40 times), a
+fabric reset falls from 1 ns before the release to the fabric's second edge
+after it (72 times), and a core reset is asserted inside a fabric reset (32
+times). The core must hold the written value, or the defaults after a fabric
+reset, when ``cfg_valid`` rises, and never the value that the write replaced.
+
 Minimum lengths at 1.1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -159,16 +171,16 @@ asserted. These are the results of ``bash tests/regs/run.sh``.
      - Least margin
    * - ``seed1`` to ``seed4``, ``random_start``
      - 10 cycles of 0.952 ns
-     - 169
-     - 0.116 ns
+     - 313
+     - 0.118 ns
    * - ``jade_1100_seed1`` to ``jade_1100_seed4``, ``jade_1100_random_start``
      - 11 cycles of 0.909 ns
-     - 169
+     - 313
      - 0.683 ns
 
 With the grade's core reset cut to 10 cycles (``bash tests/regs/run.sh
-short_core_reset``) the check fails on 37 of the 169 launches in each of its
-two runs, with least margins of -0.224 ns and -0.226 ns, and every other check
+short_core_reset``) the check fails on 64 and 52 of the 313 launches of its
+two runs, with least margins of -0.225 ns and -0.226 ns, and every other check
 still passes. In ``jade_1100_short_core_reset_seed1`` the first failure is the
 launch after power-up, 11.123 ns after the assertion against 11.136 ns.
 
@@ -197,18 +209,18 @@ the results of ``bash tests/regs/run.sh`` (run ``regs-latency``).
      - Worst latency
    * - ``seed1`` to ``seed4``, ``random_start``
      - 0.952 ns
-     - 13,181 to 13,251
+     - 13,186 to 13,232
      - 27.5 core cycles (26.2 ns)
    * - ``jade_1100_seed1`` to ``jade_1100_seed4``, ``jade_1100_random_start``
      - 0.909 ns
-     - 13,138 to 13,186
+     - 13,138 to 13,182
      - 34.0 core cycles (30.9 ns)
 
 The grade's worst case comes within half a cycle of the derived 34.5, so the
 margin to 35 is one core cycle. At 0.952 ns the two clocks never line up as
 badly as the derivation allows (33.3 cycles), so the bench reaches only 27.5
 there. With the limit at 33 (``bash tests/regs/run.sh tight_event_latency``)
-both of the grade's runs fail, on 519 and 517 events.
+both of the grade's runs fail, on 515 and 514 events.
 
 Metastability does not lengthen these figures. A first flip-flop that goes
 metastable on the edge that would have caught a change takes the change one

@@ -18,10 +18,12 @@ run() {
     echo "PASS $name: $(grep 'regs bench:' "$log")"
     echo "    $(grep 'reset lengths:' "$log")"
     echo "    $(grep 'event latency:' "$log")"
+    echo "    $(grep 'core release:' "$log")"
+    echo "    $(grep 'status after release:' "$log")"
   else
     echo "FAIL $name, see $log"
-    grep -m 5 -E 'ERROR|error' "$log" | sed 's/^/    /'
-    grep -E 'reset lengths:|event latency:|regs bench:' "$log" | sed 's/^/    /'
+    grep -m 8 -E 'ERROR|error' "$log" | sed 's/^/    /'
+    grep -E 'reset lengths:|event latency:|core release:|status after release:|regs bench:' "$log" | sed 's/^/    /'
     failed=$((failed + 1))
   fi
 }

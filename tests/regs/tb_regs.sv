@@ -1162,6 +1162,164 @@ module tb_regs;
     write_word(IRQ_STATUS, 32'h7);
   endtask
 
+  // configurations of the core-release tests
+  localparam logic [31:0] CONFIG_ONE_PATH   = 32'h0000_0801;
+  localparam logic [31:0] CONFIG_FOUR_PATHS = 32'h0000_0804;
+
+  int late_write_rounds = 0;
+  int overlap_rounds = 0;
+  int inside_rounds = 0;
+
+  // next rising fabric edge strictly after a time
+  function automatic realtime next_fabric_edge(realtime after);
+    realtime first;
+    first = fabric_phase + FABRIC_PERIOD / 2;
+    return first + FABRIC_PERIOD * ($floor((after - first) / FABRIC_PERIOD) + 1);
+  endfunction
+
+  task automatic start_from_one_path();
+    write_word(CONFIG, CONFIG_ONE_PATH);
+    wait_config_delivered(CONFIG_ONE_PATH);
+    expect_word(STATUS, 32'h0, "STATUS before the core reset");
+  endtask
+
+  // The core must never hold the one-path word again after the release, and
+  // cfg_valid must first rise with the expected word.
+  task automatic check_first_valid(logic [31:0] expected, string where);
+    if (valid_awaited) begin
+      fail($sformatf("cfg_valid did not rise after the core release %s", where));
+    end else if (valid_config !== config_word(expected)) begin
+      fail($sformatf("cfg_valid rose %0.3f ns after the core release %s with configuration %h, expected %h",
+                     valid_rose_at - core_pin_released, where, valid_config, config_word(expected)));
+    end
+    if (stale_seen != 0) begin
+      fail($sformatf("the core held the word sent before the release in %0d core cycles %s", stale_seen, where));
+    end
+    stale_armed = 1'b0;
+    stale_seen = 0;
+  endtask
+
+  // test: a CONFIG write whose data phase ends 20 to 220 ps before
+  // core_rst_n rises, so that the fabric stores it while the core leaves reset
+  task automatic test_late_config();
+    real     leads[5] = '{0.020, 0.070, 0.120, 0.173, 0.220};
+    int      id;
+    result_t result;
+    realtime ended;
+    config_history.push_back(config_word(CONFIG_ONE_PATH));
+    config_history.push_back(config_word(CONFIG_FOUR_PATHS));
+    foreach (leads[index]) begin
+      for (int round = 0; round < 8; round++) begin
+        start_from_one_path();
+        @(posedge fabric_clk);
+        #($urandom_range(0, 2499) / 1000.0);
+        core_rst_n = 1'b0;
+        #((core_reset_cycles + (round < 2 ? 0 : $urandom_range(1, 12))) * core_period);
+
+        // A write alone has no wait state, so its data phase ends on the
+        // edge after the one that opens it.
+        id = queue_transfer(1'b1, NONSEQ, 1'b1, CONFIG, 3'b010, CONFIG_FOUR_PATHS);
+        @(negedge fabric_clk);
+        while (!(data_active && data_request.id == id)) begin
+          @(negedge fabric_clk);
+        end
+        @(posedge fabric_clk);
+        ended = $realtime;
+        #(leads[index]);
+        stale_config = config_word(CONFIG_ONE_PATH);
+        stale_armed = 1'b1;
+        core_rst_n = 1'b1;
+        wait_result(id, result);
+        if (result.resp !== 1'b0 || result.waits != 0) begin
+          fail($sformatf("late CONFIG write got %b after %0d waits", result.resp, result.waits));
+        end
+        wait_config_delivered(CONFIG_FOUR_PATHS);
+        check_first_valid(CONFIG_FOUR_PATHS,
+                          $sformatf("after a CONFIG write that ended %0.3f ns before it", core_pin_released - ended));
+        late_write_rounds++;
+      end
+    end
+  endtask
+
+  // test: fabric_rst_n falls from 1 ns before core_rst_n rises to just after
+  // the fabric's second edge after the rise, so the fabric never sees the
+  // core out of reset before its own reset
+  task automatic test_core_release_in_fabric_reset();
+    real     offsets[9] = '{-1.0, -0.6, -0.2, 0.0, 0.4, 0.8, 1.2, -0.05, 0.05};
+    real     offset;
+    realtime release_at;
+    for (int index = 0; index < 9; index++) begin
+      for (int round = 0; round < 8; round++) begin
+        start_from_one_path();
+        @(posedge fabric_clk);
+        #($urandom_range(0, 2499) / 1000.0);
+        release_at = $realtime + (core_reset_cycles + (round < 2 ? 0 : $urandom_range(1, 12))) * core_period;
+
+        // the last two offsets are taken from the second fabric edge
+        offset = offsets[index];
+        if (index >= 7) begin
+          offset += next_fabric_edge(next_fabric_edge(release_at)) - release_at;
+        end
+        fork
+          begin
+            core_rst_n = 1'b0;
+            #(release_at - $realtime);
+            stale_config = config_word(CONFIG_ONE_PATH);
+            stale_armed = 1'b1;
+            core_rst_n = 1'b1;
+          end
+          begin
+            #(release_at + offset - $realtime);
+            pulse_resets(1'b0, 1'b1, 0, FABRIC_RESET_CYCLES);
+          end
+        join
+        wait_fabric_running();
+        wait_config_delivered(DEFAULT_CONFIG);
+        check_first_valid(DEFAULT_CONFIG, $sformatf("with fabric_rst_n falling %0.3f ns after it", offset));
+        if (!valid_awaited && valid_rose_at <= fabric_sync_released) begin
+          fail($sformatf("cfg_valid rose %0.3f ns before the fabric left reset",
+                         fabric_sync_released - valid_rose_at));
+        end
+        overlap_rounds++;
+      end
+    end
+  endtask
+
+  // test: the other order, a core reset asserted inside a fabric reset and
+  // released before or after it
+  task automatic test_core_reset_in_fabric_reset();
+    real     starts[8] = '{0.0, 4.0, 8.0, 12.0, 16.0, 19.0, 22.0, 26.0};
+    realtime fabric_at;
+    foreach (starts[index]) begin
+      for (int round = 0; round < 4; round++) begin
+        start_from_one_path();
+        @(posedge fabric_clk);
+        #($urandom_range(0, 2499) / 1000.0);
+        fabric_at = $realtime;
+        fork
+          pulse_resets(1'b0, 1'b1, 0, FABRIC_RESET_CYCLES);
+          begin
+            #(starts[index] + $urandom_range(0, 999) / 1000.0);
+            core_rst_n = 1'b0;
+            #(core_reset_cycles * core_period);
+            stale_config = config_word(CONFIG_ONE_PATH);
+            stale_armed = 1'b1;
+            core_rst_n = 1'b1;
+          end
+        join
+        wait_fabric_running();
+        wait_config_delivered(DEFAULT_CONFIG);
+        check_first_valid(DEFAULT_CONFIG, $sformatf("from a core reset asserted %0.3f ns into a fabric reset",
+                                                    core_reset_asserted - fabric_at));
+        if (!valid_awaited && valid_rose_at <= fabric_sync_released) begin
+          fail($sformatf("cfg_valid rose %0.3f ns before the fabric left reset",
+                         fabric_sync_released - valid_rose_at));
+        end
+        inside_rounds++;
+      end
+    end
+  endtask
+
   // With +random_start the flip-flops that have no reset, and the two
   // requests until their first edge, start from random values instead of
   // unknown ones.
@@ -1237,6 +1395,9 @@ module tb_regs;
     test_event_resets();
     test_transfer_across_reset();
     test_event_stream();
+    test_late_config();
+    test_core_release_in_fabric_reset();
+    test_core_reset_in_fabric_reset();
     settle();
     if (torn_words != 0) begin
       fail($sformatf("%0d torn configuration words", torn_words));
@@ -1248,6 +1409,7 @@ module tb_regs;
       fail("no report launch after a core reset was checked");
     end
     finish_event_latency();
+    finish_release();
     $display("reset lengths: core %0d cycles of %0.3f ns, fabric %0d cycles; %0d first launches, least settle margin %0.3f ns",
              core_reset_cycles, core_period, FABRIC_RESET_CYCLES, launches_checked, least_settle_margin);
     $display("regs bench: %0d failures, %0d error responses, %0d wait cycles, core phase %0.3f ns, fabric phase %0.3f ns",
@@ -1341,5 +1503,134 @@ module tb_regs;
       latency_quarantine = 1'b0;
     end
   end
+
+  // cfg_valid after each core release. s_axis_tready follows cfg_valid by
+  // one core edge, so the ready time is the rise plus one core period.
+  realtime     core_pin_released = 0.0;
+  realtime     fabric_sync_released = 0.0;
+  bit          valid_awaited = 1'b0;
+  bit          valid_alone = 1'b0;
+  realtime     valid_rose_at = 0.0;
+  logic [26:0] valid_config;
+  logic [26:0] stale_config;
+  bit          stale_armed = 1'b0;
+  int          stale_seen = 0;
+  int          ready_measured = 0;
+  real         ready_least = 1.0e6;
+  real         ready_worst = 0.0;
+  real         ready_least_any = 1.0e6;
+
+  always @(posedge core_rst_n) begin
+    core_pin_released = $realtime;
+    valid_awaited = 1'b1;
+    valid_alone = fabric_rst_n === 1'b1 && fabric_rst_sync_n === 1'b1;
+  end
+
+  always @(negedge fabric_rst_n) begin
+    valid_alone = 1'b0;
+  end
+
+  always @(posedge fabric_rst_sync_n) begin
+    fabric_sync_released = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    realtime edge_time;
+    real     ready_after;
+    edge_time = $realtime;
+    #0.1;
+    if (core_rst_sync_n === 1'b1) begin
+      if (stale_armed && {cfg_abs_floor, cfg_rel_threshold, cfg_max_paths} === stale_config) begin
+        stale_seen++;
+      end
+      if (valid_awaited && cfg_valid === 1'b1) begin
+        valid_awaited = 1'b0;
+        valid_rose_at = edge_time;
+        valid_config = {cfg_abs_floor, cfg_rel_threshold, cfg_max_paths};
+        ready_after = edge_time + core_period - core_pin_released;
+        if (ready_after < ready_least_any) begin
+          ready_least_any = ready_after;
+        end
+        if (valid_alone) begin
+          ready_measured++;
+          if (ready_after < ready_least) begin
+            ready_least = ready_after;
+          end
+          if (ready_after > ready_worst) begin
+            ready_worst = ready_after;
+          end
+        end
+      end
+    end
+  end
+
+  // STATUS back to zero after a release of either reset while the other
+  // domain is running, left out when a write or a reset comes first
+  bit  status_core_on = 1'b0;
+  bit  status_fabric_on = 1'b0;
+  real status_core_from;
+  real status_fabric_from;
+  int  status_core_measured = 0;
+  int  status_fabric_measured = 0;
+  real status_core_worst = 0.0;
+  real status_fabric_worst = 0.0;
+  real status_core_worst_at = 0.0;
+  real status_fabric_worst_at = 0.0;
+
+  always @(posedge core_rst_n) begin
+    status_core_on = fabric_rst_n === 1'b1 && fabric_rst_sync_n === 1'b1;
+    status_core_from = $realtime;
+  end
+
+  always @(posedge fabric_rst_n) begin
+    status_fabric_on = core_rst_n === 1'b1 && core_rst_sync_n === 1'b1;
+    status_fabric_from = $realtime;
+  end
+
+  always @(negedge core_rst_n or negedge fabric_rst_n) begin
+    status_core_on = 1'b0;
+    status_fabric_on = 1'b0;
+  end
+
+  always @(posedge fabric_clk) begin
+    realtime edge_time;
+    bit      write;
+    edge_time = $realtime;
+    write = fabric_rst_sync_n === 1'b1 && u_dut.write_config === 1'b1;
+    #0.1;
+    if (write) begin
+      status_core_on = 1'b0;
+      status_fabric_on = 1'b0;
+    end
+    if (fabric_rst_sync_n === 1'b1 && u_dut.registers[STATUS >> 2][1:0] === 2'b00) begin
+      if (status_core_on) begin
+        status_core_on = 1'b0;
+        status_core_measured++;
+        if (edge_time - status_core_from > status_core_worst) begin
+          status_core_worst = edge_time - status_core_from;
+          status_core_worst_at = status_core_from;
+        end
+      end
+      if (status_fabric_on) begin
+        status_fabric_on = 1'b0;
+        status_fabric_measured++;
+        if (edge_time - status_fabric_from > status_fabric_worst) begin
+          status_fabric_worst = edge_time - status_fabric_from;
+          status_fabric_worst_at = status_fabric_from;
+        end
+      end
+    end
+  end
+
+  task automatic finish_release();
+    if (late_write_rounds == 0 || overlap_rounds == 0 || inside_rounds == 0 || ready_measured == 0) begin
+      fail("a core-release case was not reached");
+    end
+    $display("core release: %0d late writes, %0d fabric resets at the release, %0d core resets inside a fabric reset; s_axis_tready after a core release with the fabric running %0.3f to %0.3f ns over %0d, least of all %0.3f ns",
+             late_write_rounds, overlap_rounds, inside_rounds, ready_least, ready_worst, ready_measured, ready_least_any);
+    $display("status after release: core worst %0.3f ns over %0d for the release at %0.3f ns, fabric worst %0.3f ns over %0d for the release at %0.3f ns",
+             status_core_worst, status_core_measured, status_core_worst_at,
+             status_fabric_worst, status_fabric_measured, status_fabric_worst_at);
+  endtask
 
 endmodule
