@@ -277,15 +277,24 @@ synchroniser on ``fabric_clk``. It rises within 3 fabric cycles of
 after ``core_rst_n`` rises. ``CONFIG_PENDING`` is high from a write to
 ``CONFIG``, a fabric reset or a core reset until the core holds that
 configuration. With the core out of reset it falls within 20 fabric cycles of
-the end of the write's data phase. When both bits read 0, the core holds the
-value of ``CONFIG`` and ``cfg_valid`` is high.
+the end of the write's data phase. At a core reset it rises one fabric cycle
+after ``CORE_RESET``. After ``core_rst_n`` or ``fabric_rst_n`` rises, with the
+other reset not asserted, ``STATUS`` returns to zero within 4 core cycles plus
+25 fabric cycles. The register block's bench measures at most 28.0 ns after a
+core release and 25.0 ns after a fabric release at 1.05 GHz, and 35.0 ns and
+27.5 ns at 1.1 GHz. When both bits read 0, the core holds the value of ``CONFIG`` and
+``cfg_valid`` is high.
 
 The three counters wrap at 2^32. Each counted event reaches its counter and
 its ``IRQ_STATUS`` bit (bits 2 to 0) within 35 core cycles, and
 ``MATRIX_CYCLES`` and ``MAX_TURNAROUND`` follow the engines within the same
-time. A core reset sets
+time. For ``FRAMES_IN`` and ``FRAMES_BAD`` this time, and the bound on events
+lost at a core reset, count from the frame's event, which comes within two core
+cycles of the acceptance of its last word. It comes later only when a frame of
+one or two words waits at its first word for a free buffer. A core reset sets
 both figures back to 0, and the registers show that within the same time after
-the release.
+the release. After a fabric reset alone they show the core's figures again
+within the same time after the release, without a new matrix.
 
 Register port
 -------------
@@ -305,7 +314,7 @@ end of its address phase, or at the end of its wait state.
    * - read or write of a mapped register, 32 bits, word-aligned
      - OKAY
      - 0
-   * - read in the data phase of an OKAY write, to any register
+   * - read of a mapped register in the data phase of an OKAY write
      - OKAY
      - 1
    * - unmapped offset, ``ahb_haddr[1:0]`` not 0, ``ahb_hsize`` not ``010``,
@@ -321,8 +330,9 @@ The ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 the second cycle is accepted as usual, and the manager can cancel it by driving
 IDLE. The one wait state after a write lets a read see the write and all its
 effects, for example ``STATUS.CONFIG_PENDING`` after a ``CONFIG`` write or a
-counter after ``CLEAR_COUNTERS``. A read after a refused write gets no wait
-state.
+counter after ``CLEAR_COUNTERS``. A refused access in the data phase of an
+OKAY write gets the same two-cycle ERROR response, with no wait state before
+it, and a read after a refused write gets no wait state.
 
 Every register is served while the core is in reset. A ``CONFIG`` write is
 stored and reaches the core after its reset, and the counters and figures hold
@@ -434,11 +444,12 @@ minimum, and their order is free.
      - unaffected
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - unaffected
-     - low at once. A data phase open across the reset, or an address phase
-       that ends while the domain is still in reset, ends with ERROR after the
-       release. That includes address phases ending on the first two fabric
-       edges after ``fabric_rst_n`` rises, or three when the synchroniser goes
-       metastable.
+     - low at once. A transfer whose data phase is open across the reset, or
+       whose address phase ends while the domain is still in reset, ends with
+       ERROR after the release. That includes address phases ending on the
+       first two fabric edges after ``fabric_rst_n`` rises, or three when the
+       synchroniser goes metastable. An IDLE or BUSY data phase that meets the
+       reset ends with OKAY after the release.
    * - ``ahb_hrdata``
      - unaffected
      - 0 from the first fabric edge
@@ -452,7 +463,9 @@ minimum, and their order is free.
    * - registers
      - unchanged, with ``STATUS.CORE_RESET`` and ``CONFIG_PENDING`` high.
        ``MATRIX_CYCLES`` and ``MAX_TURNAROUND`` return to 0 after the release.
-     - reset values. Counters count events from the release on.
+     - reset values. Counters count events from the release on, and
+       ``MATRIX_CYCLES`` and ``MAX_TURNAROUND`` show the core's figures again
+       after the release.
 
 An event that comes at least 31 core cycles before ``core_rst_n`` falls is
 counted exactly once, and a later one is counted once or not at all, never

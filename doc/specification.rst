@@ -99,10 +99,11 @@ One estimate may take at most 5,600 core cycles in sustained operation
 
 The pivot loop itself needs 21 cycles (1 read, 9 in the lane, 3 of
 turnaround, 9 in the angle unit), and the lane's 22 issue slots set the pivot
-period at 22 cycles, inside the 26-cycle budget of the plan. With two engines the
-sustained interval is then set by the covariance unit, at about 2,800 cycles a
-frame, well inside 5,600. The engine's matrix time (8,841 cycles with the copy)
-leaves 20% of margin against 11,000.
+period at 22 cycles, inside the 26-cycle budget of the plan. The engine's
+matrix time (8,841 cycles with the copy) leaves 20% of margin against 11,000.
+With two engines the sustained interval is set by the engines, at about
+8,841 / 2 cycles a frame, and the testbench run ``test=workload`` measures
+4,445 cycles per estimate, well inside 5,600.
 
 Number formats
 --------------

@@ -150,8 +150,10 @@ Flow control
 
 The SoC may hold ``m_axis_tready`` low for any number of cycles. A word that is
 offered stays on ``m_axis_tdata`` and ``m_axis_tlast`` with ``m_axis_tvalid``
-high until it is taken. Words of one frame leave at most one every two cycles,
-and ``m_axis_tvalid`` may fall between them. No word is repeated or dropped.
+high until it is taken. While ``m_axis_tready`` stays high, words of one frame
+leave at most one every two cycles, and ``m_axis_tvalid`` may fall between
+them. After a stall the next word can follow in the cycle after the held word
+is taken. No word is repeated or dropped.
 
 While a frame drains, the unit works on the next estimate and keeps its result
 until the frame has left. If the SoC stalls for longer than one estimate, the

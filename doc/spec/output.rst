@@ -76,11 +76,12 @@ An all-zero matrix gives ``d = 0`` for any settings, because no eigenvalue is
 above zero. Eigenvectors of unused paths are written as zero, which keeps them
 out of every later step.
 
-For example a single sample of one LSB gives a trace of 2 and ``s = -15``, so
-``lambda_0 * 2**s`` is at most 2 and any floor of 3 or more rejects it. The
-noise-only frame of the model's self-test (samples 80 dB below full scale) has
-its largest eigenvalue near 7,500 accumulator units and stays under a floor of
-``2**20`` (``abs_floor = 0xA001``).
+For example a single sample of one LSB at a corner of the frame (antenna 0 or
+7 of group 0 or 47), which only one snapshot holds, gives a trace of 2 and
+``s = -14``, so ``lambda_0 * 2**s`` is at most 2 and any floor of 3 or more
+rejects it. The noise-only frame of the model's self-test (samples 80 dB below
+full scale) has its largest eigenvalue near 7,500 accumulator units and stays
+under a floor of ``2**20`` (``abs_floor = 0xA001``).
 
 Note that ``rel_threshold`` must sit above the noise eigenvalues. With a
 threshold of 0 the noise eigenvalues count as paths, their corrected eigenvalue
@@ -283,10 +284,12 @@ the next word from it, and the output flops ``m_axis_tdata``, ``m_axis_tlast``
 and the valid flop load whenever ``m_axis_tready`` is high or the stage is
 empty. ``m_axis_tready`` therefore reaches only those 66 load enables and the
 staging flag. The staging register refills in the cycle after its word is
-taken, so words leave at most every second cycle, which is far more than one
-frame in 4,200 cycles needs. ``m_axis_tvalid`` is the valid flop gated by
-``rst_n``. ``ev_result_out`` pulses in the cycle after the last word of a frame
-is taken.
+taken, so while ``m_axis_tready`` stays high words leave at most every second
+cycle, which is far more than one frame in 4,200 cycles needs. During a stall
+the staging register refills behind the held word, so the next word can follow
+in the cycle after the held one is taken. No word is lost or repeated.
+``m_axis_tvalid`` is the valid flop gated by ``rst_n``. ``ev_result_out``
+pulses in the cycle after the last word of a frame is taken.
 
 Accuracy
 ~~~~~~~~
