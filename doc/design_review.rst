@@ -424,6 +424,23 @@ unit's pairing and one in the register block.
      - Severity
      - Fix
      - Covered by
+   * - R29
+     - Two paths that share a delay or an angle and that the smoothing leaves
+       correlated came out with biased angles and powers, because the pairing
+       took the diagonal of the symmetrized solutions, which are the
+       eigenvalues only for uncorrelated paths. Two clean paths at one delay
+       2.6 rad apart were 0.025 rad and 5% off.
+     - serious
+     - A sweep of shear pairs after the Jacobi sweeps makes the pairing a
+       similarity of the unsymmetric solutions, and the power follows from
+       the transform and its inverse (specification, section 'Pairing and
+       power'). A one-slot update, a chained CORDIC start and a divider of
+       two bits a cycle keep the unit at 4,356 cycles a matrix.
+     - The model's self-test (``python3 model/out.py --selftest``), the
+       correlated-pair test (``--pairs``, 49 frames, one listed miss set by
+       the engine's eigenvectors) and the output unit bench's chain run on
+       the RTL, bit-exact. The block testbench measures 4,445 cycles per
+       estimate (``test=workload``).
    * - R30
      - After a core release the core took a configuration word that the
        fabric had loaded before it saw the release. A ``CONFIG`` write that

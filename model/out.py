@@ -81,10 +81,17 @@ RESULT_MU = 24             # 4 words each
 RESULT_NU = 28
 RESULT_POWER = 32
 
+# the full matrices of the pairing
+A_MU = PSI_MU              # Lambda^-1/2 Psi Lambda^1/2, 4 x 4
+A_NU = WEIGHT              # the same of the delay, written over W
+B_MU = PHI_MU              # U^T A U, 4 x 4
+B_NU = PHI_NU
+INVERSE = PSI_MU           # R = S^-1, written over A_MU
+
 SWEEPS = 3
 
 # instruction kinds
-MAC, ADD, AXPY, ROTP, DIV, SQRT, VEC, ROT, LOOP, END = range(10)
+MAC, ADD, AXPY, ROTP, DIV, SQRT, VEC, ROT, LOOP, END, VROT = range(11)
 STRIDES = (0, 1, 4, 5, 8, 9, 12, 16)
 
 Step = namedtuple("Step", "kind d a b first write neg negb shift dot rep sd sa sb")
@@ -195,6 +202,8 @@ class Program:
     def emit(self, kind, d=0, a=0, b=0, first=1, write=1, neg=0, negb=0, shift=0,
              dot=0, rep=1, sd=0, sa=0, sb=0):
         assert 1 <= rep <= 16 and sd in STRIDES and sa in STRIDES and sb in STRIDES
+        # the unit reads a fixed multiplier of an update once, before any write
+        assert kind != AXPY or sa != 0 or all(a != d + t * sd for t in range(rep))
         self.steps.append(Step(kind, d, a, b, first, write, neg, negb, shift, dot, rep, sd, sa, sb))
 
     def mac(self, d, a, b, **kw):
@@ -235,7 +244,7 @@ def emit_solve(program, dimension):
             program.emit(AXPY, GRAM + 8 * a + 4, row + a, row + 4, rep=4, sd=1, sb=1)
 
     # keep unused paths apart with a unit pivot
-    program.emit(AXPY, GRAM, PAD, ONE_ADDR, rep=4, sd=9, sa=1)
+    program.emit(AXPY, GRAM, ONE_ADDR, PAD, rep=4, sd=9, sb=1)
     for a in range(3):
         program.copy(GRAM + 9 * a + 8, GRAM + 9 * a + 1, rep=3 - a, sd=8, sa=1)
 
@@ -260,15 +269,13 @@ def emit_pivot(program, p, q):
         program.add(half, entry(base, q, q), entry(base, p, p), negb=1, shift=1)
 
     # angle of the principal axis of sum h h^T, h = ((a_qq - a_pp) / 2, a_pq)
-    program.mac(TEMP_X, TEMP_HMU, TEMP_HMU, write=0)
-    program.mac(TEMP_X, entry(PHI_MU, p, q), entry(PHI_MU, p, q), first=0, write=0, neg=1)
-    program.mac(TEMP_X, TEMP_HNU, TEMP_HNU, first=0, write=0)
-    program.mac(TEMP_X, entry(PHI_NU, p, q), entry(PHI_NU, p, q), first=0, neg=1, shift=3)
+    program.mac(TEMP_X, entry(PHI_MU, p, q), entry(PHI_MU, p, q), write=0, neg=1)
+    program.mac(TEMP_X, entry(PHI_NU, p, q), entry(PHI_NU, p, q), first=0, write=0, neg=1)
+    program.mac(TEMP_X, TEMP_HMU, TEMP_HMU, first=0, write=0)
+    program.mac(TEMP_X, TEMP_HNU, TEMP_HNU, first=0, shift=3)
     for step, (base, half) in enumerate(zip(matrices * 2, (TEMP_HMU, TEMP_HNU) * 2)):
         program.mac(TEMP_Y, half, entry(base, p, q), first=int(step == 0), write=int(step == 3), shift=3)
-    program.emit(VEC, TEMP_PHI, TEMP_X, TEMP_Y, negb=1)
-    program.mac(TEMP_THETA, TEMP_PHI, HALF, shift=1)
-    program.emit(ROT, 0, TEMP_THETA)
+    program.emit(VROT, 0, TEMP_X, TEMP_Y, negb=1, shift=1)
 
     for base in matrices:
         for k in range(4):
@@ -294,6 +301,28 @@ def emit_pivot(program, p, q):
         program.copy(pq, TEMP_PQ)
 
 
+def emit_shear_pair(program, p, q):
+    """Shears at (p, q) and (q, p) that remove the skew part of B's pair."""
+    program.add(TEMP_HMU, B_MU + 5 * q, B_MU + 5 * p, negb=1)
+    program.add(TEMP_HNU, B_NU + 5 * q, B_NU + 5 * p, negb=1)
+    program.add(TEMP_PP, B_MU + 4 * p + q, B_MU + 4 * q + p, negb=1, shift=1)
+    program.add(TEMP_PQ, B_NU + 4 * p + q, B_NU + 4 * q + p, negb=1, shift=1)
+    program.mac(TEMP_X, TEMP_HMU, TEMP_HMU, write=0)
+    program.mac(TEMP_X, TEMP_HNU, TEMP_HNU, first=0, shift=3)
+    program.mac(TEMP_Y, TEMP_PP, TEMP_HMU, write=0)
+    program.mac(TEMP_Y, TEMP_PQ, TEMP_HNU, first=0, shift=3)
+
+    # t = sin(atan(y / x)), which is y / x when small and never above one
+    program.emit(VROT, 0, TEMP_X, TEMP_Y)
+
+    for a, b in ((p, q), (q, p)):
+        for base in (B_MU, B_NU):
+            program.emit(AXPY, base + b, SIN, base + a, rep=4, sd=4, sb=4)
+            program.emit(AXPY, base + 4 * a, SIN, base + 4 * b, neg=1, rep=4, sd=1, sb=1)
+        program.emit(AXPY, VECTORS + b, SIN, VECTORS + a, rep=4, sd=4, sb=4)
+        program.emit(AXPY, INVERSE + 4 * a, SIN, INVERSE + 4 * b, neg=1, rep=4, sd=1, sb=1)
+
+
 def build_program():
     program = Program()
 
@@ -317,12 +346,15 @@ def build_program():
         program.mac(WEIGHT + 4 * i, ROOT, ROOT_RECIP + i, rep=4, sd=1, sa=1)
     program.copy(WEIGHT, ONE_ADDR, rep=4, sd=5, sa=0)
 
-    # Phi = sym(Lambda^-1/2 Psi Lambda^1/2) for both dimensions
-    for phi, psi, stride in ((PHI_MU, PSI_MU, 4), (PHI_NU, GRAM + 4, 8)):
+    # A = Lambda^-1/2 Psi Lambda^1/2 in place, the delay's over W, and its
+    # symmetric part Phi for both dimensions
+    for i in range(4):
+        program.mac(A_MU + 4 * i, PSI_MU + 4 * i, WEIGHT + 4 * i, rep=4, sd=1, sa=1, sb=1)
+    for i in range(4):
+        program.mac(A_NU + 4 * i, GRAM + 4 + 8 * i, WEIGHT + 4 * i, rep=4, sd=1, sa=1, sb=1)
+    for phi, a in ((PHI_MU, A_MU), (PHI_NU, A_NU)):
         for i in range(4):
-            program.mac(PRODUCT + 8 * i, psi + stride * i, WEIGHT + 4 * i, rep=4, sd=1, sa=1, sb=1)
-        for i in range(4):
-            program.add(phi + 4 * i, PRODUCT + 8 * i, PRODUCT + i, shift=1, rep=4, sd=1, sa=1, sb=8)
+            program.add(phi + 4 * i, a + 4 * i, a + i, shift=1, rep=4, sd=1, sa=1, sb=4)
 
     # U = I
     program.copy(VECTORS, ZERO, rep=16, sa=0)
@@ -335,12 +367,32 @@ def build_program():
             emit_pivot(program, p, q)
     program.emit(LOOP, 0, body, SWEEPS)
 
+    # B = U^T A U, in full
+    for a, b in ((A_MU, B_MU), (A_NU, B_NU)):
+        for i in range(4):
+            for j in range(4):
+                program.dot(PRODUCT + 4 * i + j, a + 4 * i, VECTORS + j, rep=4, sa=1, sb=4)
+        for i in range(4):
+            for j in range(4):
+                program.dot(b + 4 * i + j, VECTORS + i, PRODUCT + j, rep=4, sa=4, sb=4)
+
+    # C = U S and R = S^-1 follow the shears
+    program.copy(INVERSE, ZERO, rep=16, sa=0)
+    program.copy(INVERSE, ONE_ADDR, rep=4, sd=5, sa=0)
+
+    # one sweep of shear pairs
+    for p in range(3):
+        for q in range(p + 1, 4):
+            emit_shear_pair(program, p, q)
+
     # per path: the angles from the diagonals, and the power
     for k in range(4):
-        program.emit(VEC, RESULT_MU + k, ONE_ADDR, PHI_MU + 5 * k)
-        program.emit(VEC, RESULT_NU + k, MINUS_ONE, PHI_NU + 5 * k)
+        program.emit(VEC, RESULT_MU + k, ONE_ADDR, B_MU + 5 * k)
+        program.emit(VEC, RESULT_NU + k, MINUS_ONE, B_NU + 5 * k)
         program.mac(TEMP_UU, VECTORS + k, VECTORS + k, rep=4, sd=1, sa=4, sb=4)
-        program.dot(RESULT_POWER + k, LAM_PRIME, TEMP_UU, rep=4)
+        program.dot(TEMP_X, LAM_PRIME, TEMP_UU, rep=4)
+        program.dot(TEMP_Y, INVERSE + 4 * k, INVERSE + 4 * k, rep=4)
+        program.mac(RESULT_POWER + k, TEMP_X, TEMP_Y)
     program.emit(END)
     return program.steps
 
@@ -486,6 +538,11 @@ class Machine:
             self.write(s.d, vector_angle(self.read(s.a), self.read(s.b), full=bool(s.negb)))
         elif s.kind == ROT:
             c, n = rotate_unit(self.read(s.a))
+            self.write(COS, c)
+            self.write(SIN, n)
+        elif s.kind == VROT:
+            angle = vector_angle(self.read(s.a), self.read(s.b), full=bool(s.negb))
+            c, n = rotate_unit(rne(angle, 2) if s.shift else angle)
             self.write(COS, c)
             self.write(SIN, n)
 
@@ -735,18 +792,96 @@ def scenes():
     ]
 
 
-def chain_frame(paths, noise_db, tag):
-    """A frame through the covariance and engine models; paths are (mu, nu, dB)."""
+def chain_images(waves, noise_db=None):
+    """Block exponent, eigenvalue and vector words of one frame of scenes.Path
+    waves, through the covariance and engine models."""
     import cov
     import engine
     import scenes as channel
-    i, q = channel.estimate([channel.Path(mu, nu, db) for mu, nu, db in paths], noise_power=noise_db, seed=3)
+    i, q = channel.estimate(waves, noise_power=noise_db, seed=3)
     samples = [[(int(i[a, g]), int(q[a, g])) for g in range(channel.GROUPS)] for a in range(channel.ANTENNAS)]
     exp, words = cov.engine_load(cov.covariance(samples))
     matrix, rows, _ = engine.solve(words, exp)
     eigen = [matrix[entry_index(k, k)] for k in range(SIZE)]
     vector_words = [rows[k][c] for c in range(SIZE) for k in range(SIZE)]
+    return exp, eigen, vector_words
+
+
+def chain_frame(paths, noise_db, tag):
+    """A frame through the covariance and engine models; paths are (mu, nu, dB)."""
+    import scenes as channel
+    exp, eigen, vector_words = chain_images([channel.Path(mu, nu, db) for mu, nu, db in paths], noise_db)
     return result_frame(eigen, vector_words, exp, tag)
+
+
+def waves(paths):
+    """scenes.Path waves of paths given as (mu, nu, amplitude, phase)."""
+    import scenes as channel
+    return [channel.Path(mu, nu, 20 * math.log10(amplitude / 32767), phase) for mu, nu, amplitude, phase in paths]
+
+
+def correlated_scenes(count=24, seed=11):
+    """Clean pairs of paths that share a delay or an angle, 1 to 5 rad apart in
+    the other, as (name, [(mu, nu, amplitude, phase)]). The first is two paths
+    at one delay 2.6 rad apart, whose steering correlation of 0.17 biased the
+    symmetric pairing by 0.025 rad."""
+    import numpy as np
+    rng = np.random.default_rng(seed)
+    listed = [("two paths at one delay", [(-2.0, 1.0, 9000, 0.0), (0.6, 1.0, 8000, 0.5)])]
+    for shared in ("delay", "angle"):
+        made = 0
+        while made < count:
+            common, first = rng.uniform(-3.0, 3.0, 2)
+            second = first + rng.uniform(1.0, 5.0) * rng.choice([-1, 1])
+            second = (second + math.pi) % (2 * math.pi) - math.pi
+            if abs(second) > 3.0:
+                continue
+            amplitudes = rng.uniform(6000, 10000, 2)
+            phases = rng.uniform(0, 2 * math.pi, 2)
+            pair = [(common, first), (common, second)] if shared == "angle" else [(first, common), (second, common)]
+            listed.append((f"pair at one {shared}",
+                           [(mu, nu, a, ph) for (mu, nu), a, ph in zip(pair, amplitudes, phases)]))
+            made += 1
+    return listed
+
+
+def chain_errors(paths, reported, exp):
+    """Worst angle and delay error (radians) and power ratio of a chain frame;
+    a path of amplitude A reports 6480 |A|^2 / 2^exp."""
+    from itertools import permutations
+    best = None
+    for perm in permutations(range(len(reported)), len(paths)):
+        angle = delay = ratio = 0.0
+        for (mu, nu, amplitude, _), index in zip(paths, perm):
+            field_mu, field_nu, field_power = reported[index]
+            angle = max(angle, abs(field_mu * math.pi / 32768 - mu))
+            delay = max(delay, abs(-field_nu * math.pi / 32768 - nu))
+            ratio = max(ratio, abs(field_power / (6480 * amplitude**2 / 2.0**exp) - 1.0))
+        if best is None or angle + delay < best[0] + best[1]:
+            best = (angle, delay, ratio)
+    return best
+
+
+def check_correlated(listed, corrupt=False):
+    """Failures of chain frames of correlated pairs against the tolerances."""
+    failures = []
+    worst = {}
+    for name, paths in listed:
+        exp, eigen, vector_words = chain_images(waves(paths))
+        if corrupt:
+            vector_words[0] ^= 0x100
+        header, reported = decode(result_frame(eigen, vector_words, exp, pack_tag(0, 4, 13, 0)))
+        if header["paths"] != 2 or header["status"] != 0:
+            failures.append(f"{name} {paths}: header {header}")
+            continue
+        errors = chain_errors(paths, reported, exp)
+        worst[name] = [max(pair) for pair in zip(worst.get(name, (0, 0, 0)), errors)]
+        if max(errors[:2]) > TOLERANCE_ANGLE or errors[2] > TOLERANCE_POWER:
+            failures.append(f"{name} {[tuple(round(float(v), 4) for v in path) for path in paths]}: "
+                            f"errors {errors[0]:.5f} {errors[1]:.5f} rad, {100 * errors[2]:.2f}%")
+    for name, (angle, delay, ratio) in worst.items():
+        print(f"{name:34s} angle {angle:.5f} delay {delay:.5f} rad, power {100 * ratio:.2f}% at worst")
+    return failures
 
 
 def check_formula():
@@ -797,6 +932,9 @@ def selftest(corrupt=False):
     if header["paths"] != 2 or powers[1] > 1.01 * powers[0] or abs(angles[0] - 0.2) > 0.005:
         failures.append("equal paths through the chain")
 
+    # two correlated paths at one delay through the chain
+    failures += check_correlated(correlated_scenes()[:1], corrupt)
+
     # frames without paths
     zero = result_frame([0] * SIZE, [0] * (SIZE * SIZE), 0, pack_tag(1, 4, 26, 0))
     if len(zero) != 1 or decode(zero)[0]["paths"] != 0:
@@ -831,7 +969,40 @@ def selftest(corrupt=False):
     return not failures
 
 
+def survey(count=300, seed=21):
+    """Error figures over random scenes of two to four paths on an ideal engine."""
+    import numpy as np
+    rng = np.random.default_rng(seed)
+    angles, powers, misses = [], [], []
+    for _ in range(count):
+        paths = [(rng.uniform(-3.0, 3.0), rng.uniform(-3.0, 3.0), rng.uniform(0.3, 1.0))
+                 for _ in range(rng.integers(2, 5))]
+        entries, scale = scene_matrix(paths, 1e-3)
+        exp, eigen, vector_words = engine_stand_in(entries, rng)
+        header, reported = decode(result_frame(eigen, vector_words, exp, pack_tag(0, 4, 13, 0)))
+        closest = min(math.hypot((a[0] - b[0] + math.pi) % (2 * math.pi) - math.pi,
+                                 (a[1] - b[1] + math.pi) % (2 * math.pi) - math.pi)
+                      for n, a in enumerate(paths) for b in paths[n + 1:])
+        if header["paths"] != len(paths):
+            misses.append((closest, f"{header['paths']} of {len(paths)} paths"))
+            continue
+        angle, delay, ratio = path_errors(paths, reported, exp, scale)
+        angles.append(max(angle, delay))
+        powers.append(ratio)
+        if max(angle, delay) > TOLERANCE_ANGLE or ratio > TOLERANCE_POWER:
+            misses.append((closest, f"errors {max(angle, delay):.4f} rad, {100 * ratio:.2f}%"))
+    print(f"{count} scenes of two to four paths, noise 30 dB under a unit path")
+    print(f"angle or delay error: median {np.median(angles):.5f} rad, worst {max(angles):.5f} rad")
+    print(f"power error: 95% within {100 * np.percentile(powers, 95):.2f}%, worst {100 * max(powers):.2f}%")
+    print(f"{len(misses)} scenes beyond the tolerances or with a wrong path count")
+    for closest, what in sorted(misses):
+        print(f"  closest paths {closest:.2f} rad apart: {what}")
+
+
 if __name__ == "__main__":
+    if "--survey" in sys.argv:
+        survey()
+        sys.exit(0)
     if "--rom" in sys.argv:
         ROM_PATH.write_text(rom_text())
         sys.exit(0)
@@ -839,5 +1010,11 @@ if __name__ == "__main__":
         ok = selftest(corrupt="--corrupt" in sys.argv)
         print("out model self-test", "passed" if ok else "failed")
         sys.exit(0 if ok else 1)
-    print("usage: out.py --selftest [--corrupt] | --rom")
+    if "--pairs" in sys.argv:
+        found = check_correlated(correlated_scenes(), corrupt="--corrupt" in sys.argv)
+        for failure in found:
+            print("FAIL", failure)
+        print("correlated pairs", "passed" if not found else f"failed, {len(found)} frames")
+        sys.exit(1 if found else 0)
+    print("usage: out.py --selftest [--corrupt] | --pairs [--corrupt] | --rom")
     sys.exit(2)

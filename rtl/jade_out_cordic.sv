@@ -1,10 +1,14 @@
-// Output unit CORDIC: vectoring gives an angle, rotation gives cos and sin
+// Output unit CORDIC: vectoring gives an angle, rotation gives cos and sin.
+// A chained start vectors first and then rotates by the angle it found, or by
+// a quarter of it, without handing the angle back to the sequencer.
 module jade_out_cordic (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
   input  logic               rotate,
   input  logic               full,
+  input  logic               chain,
+  input  logic               quarter,
   input  logic signed [23:0] x_in,
   input  logic signed [23:0] y_in,
   output logic               done,
@@ -46,6 +50,9 @@ module jade_out_cordic (
   logic                busy;
   logic                rotate_mode;
   logic                full_mode;
+  logic                chain_mode;
+  logic                quarter_mode;
+  logic                chain_turn;
   logic [1:0]          turn;
   logic                zero;
   logic [3:0]          cycle;
@@ -117,7 +124,7 @@ module jade_out_cordic (
       prepare <= 1'b0;
       busy <= 1'b0;
     end else begin
-      prepare <= start;
+      prepare <= start | chain_turn;
       if (prepare) begin
         busy <= 1'b1;
       end else if (busy && cycle == 4'(CYCLES - 1)) begin
@@ -130,8 +137,14 @@ module jade_out_cordic (
     if (start) begin
       rotate_mode <= rotate;
       full_mode <= full;
+      chain_mode <= chain;
+      quarter_mode <= quarter;
       x_raw <= x_in;
       y_raw <= y_in;
+    end else if (chain_turn) begin
+      rotate_mode <= 1'b1;
+      chain_mode <= 1'b0;
+      x_raw <= quarter_mode ? angle_quarter : angle_next;
     end
     if (prepare) begin
       turn <= {y_raw[23], x_raw[23]};
@@ -181,7 +194,7 @@ module jade_out_cordic (
       result_valid <= 1'b0;
     end else begin
       finish <= busy & (cycle == 4'(CYCLES - 1));
-      result_valid <= finish;
+      result_valid <= finish & ~chain_mode;
     end
   end
 
@@ -193,6 +206,8 @@ module jade_out_cordic (
   assign half_turn = !turn[0] ? 24'sd0 : turn[1] ? -24'sd65536 : 24'sd65536;
 
   logic [23:0] angle_next;
+  logic [23:0] angle_quarter;
+  logic        quarter_up;
 
   always_comb begin
     if (full_mode) begin
@@ -207,6 +222,11 @@ module jade_out_cordic (
       angle_next = angle_rounded[23:0];
     end
   end
+
+  // a quarter of the angle, rounded half to even
+  assign quarter_up = (angle_next[1:0] == 2'd3) | ((angle_next[1:0] == 2'd2) & angle_next[2]);
+  assign angle_quarter = {{2{angle_next[23]}}, angle_next[23:2]} + 24'(quarter_up);
+  assign chain_turn = finish & chain_mode;
 
   always_ff @(posedge clk) begin
     if (finish) begin

@@ -27,6 +27,7 @@ module jade_out_core (
   localparam logic [3:0] KIND_VEC = 4'd6;
   localparam logic [3:0] KIND_ROT = 4'd7;
   localparam logic [3:0] KIND_LOOP = 4'd8;
+  localparam logic [3:0] KIND_VROT = 4'd10;
 
   function automatic logic [7:0] stride(input logic [2:0] code);
     case (code)
@@ -95,11 +96,19 @@ module jade_out_core (
 
   logic multiply_kind;
   logic serial_kind;
+  logic fast_axpy;
+  logic axpy_prologue;
   logic final_slot;
   logic final_element;
 
   assign multiply_kind = kind <= KIND_ROTP;
-  assign serial_kind = (kind >= KIND_DIV) & (kind <= KIND_ROT);
+  assign serial_kind = ((kind >= KIND_DIV) & (kind <= KIND_ROT)) | (kind == KIND_VROT);
+
+  // An update whose multiplier stays put reads it once, in a prologue slot,
+  // and then takes one slot an element: the old value and the other operand
+  // use the two read ports, and the pipeline adds the old value in.
+  assign fast_axpy = (kind == KIND_AXPY) & (instruction[20:18] == 3'd0);
+  assign axpy_prologue = fast_axpy & (slot == 2'd0);
   assign final_slot = (kind == KIND_ROTP) ? (slot == 2'd3) : (kind == KIND_AXPY) ? (slot == 2'd1) : 1'b1;
   assign final_element = element == last_element;
 
@@ -116,8 +125,8 @@ module jade_out_core (
   logic        hazard;
   logic        active;
 
-  assign read_a = (kind == KIND_AXPY && slot == 2'd0) ? address_d : address_a;
-  assign read_b = (kind == KIND_AXPY && slot == 2'd0) ? 8'd0 : address_b;
+  assign read_a = (kind == KIND_AXPY && (fast_axpy ? slot == 2'd1 : slot == 2'd0)) ? address_d : address_a;
+  assign read_b = (kind == KIND_AXPY && !fast_axpy && slot == 2'd0) ? 8'd0 : address_b;
   assign active = running & loaded & ~waiting;
   assign reading = active & (serial_kind | (multiply_kind & ~(kind == KIND_ROTP && slot != 2'd0)));
 
@@ -144,6 +153,7 @@ module jade_out_core (
   logic [7:0]  issue_dest;
   logic [23:0] issue_a;
   logic [23:0] issue_b;
+  logic        issue_fused;
 
   always_comb begin
     issue_sum = (kind == KIND_ADD) | (kind == KIND_AXPY && slot == 2'd0);
@@ -153,7 +163,14 @@ module jade_out_core (
     issue_dest = address_d;
     issue_a = data_a;
     issue_b = data_b;
-    if (kind == KIND_AXPY) begin
+    issue_fused = 1'b0;
+    if (fast_axpy) begin
+      issue_sum = 1'b0;
+      issue_first = 1'b1;
+      issue_write = 1'b1;
+      issue_a = hold_x;
+      issue_fused = 1'b1;
+    end else if (kind == KIND_AXPY) begin
       issue_first = slot == 2'd0;
       issue_write = slot == 2'd1;
       issue_neg = flag_neg & (slot == 2'd1);
@@ -209,9 +226,11 @@ module jade_out_core (
   jade_out_cordic u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (serial_start & (kind == KIND_VEC || kind == KIND_ROT)),
+    .start     (serial_start & (kind == KIND_VEC || kind == KIND_ROT || kind == KIND_VROT)),
     .rotate    (kind == KIND_ROT),
     .full      (flag_negb),
+    .chain     (kind == KIND_VROT),
+    .quarter   (flag_shift[0]),
     .x_in      (data_a),
     .y_in      (data_b),
     .done      (cordic_done),
@@ -291,8 +310,11 @@ module jade_out_core (
         hold_x <= data_a;
         hold_y <= data_b;
       end
+      if (axpy_prologue) begin
+        hold_x <= data_a;
+      end
       if (final_slot) begin
-        slot <= 2'd0;
+        slot <= fast_axpy ? 2'd1 : 2'd0;
         element <= element + 4'd1;
         address_d <= address_d + stride_d;
         address_a <= address_a + stride_a;
@@ -313,7 +335,7 @@ module jade_out_core (
   jade_out_mac u_mac (
     .clk          (clk),
     .rst_n        (rst_n),
-    .issue_valid  (issue),
+    .issue_valid  (issue & ~axpy_prologue),
     .issue_sum    (issue_sum),
     .issue_first  (issue_first),
     .issue_write  (issue_write),
@@ -323,6 +345,8 @@ module jade_out_core (
     .issue_dest   (issue_dest),
     .issue_a      (issue_a),
     .issue_b      (issue_b),
+    .issue_fused  (issue_fused),
+    .issue_addend (data_a),
     .pending      (pending),
     .pending_dest (pending_dest),
     .busy         (mac_busy),
@@ -339,8 +363,8 @@ module jade_out_core (
   logic [7:0]  wr_addr;
   logic [23:0] wr_data;
 
-  assign serial_write = serial_done & (kind != KIND_ROT);
-  assign rot_write = serial_done & (kind == KIND_ROT);
+  assign serial_write = serial_done & (kind != KIND_ROT) & (kind != KIND_VROT);
+  assign rot_write = serial_done & ((kind == KIND_ROT) | (kind == KIND_VROT));
 
   always_comb begin
     if (mac_wr_en) begin

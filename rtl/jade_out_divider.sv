@@ -1,4 +1,4 @@
-// Output unit divider and square root, one result bit per cycle
+// Output unit divider and square root, two result bits per cycle
 module jade_out_divider (
   input  logic               clk,
   input  logic               rst_n,
@@ -11,8 +11,8 @@ module jade_out_divider (
   output logic               sat
 );
 
-  localparam int DIVIDE_STEPS = 24;
-  localparam int ROOT_STEPS = 20;
+  localparam int DIVIDE_CYCLES = 12;
+  localparam int ROOT_CYCLES = 10;
 
   logic        prepare;
   logic signed [23:0] a_raw;
@@ -42,20 +42,37 @@ module jade_out_divider (
   assign numerator = {8'd0, magnitude_a, 16'd0};
   assign too_large = numerator >= {magnitude_b, 24'd0};
 
-  // one step
-  logic [47:0] divide_trial;
-  logic        divide_take;
-  logic [39:0] root_trial;
-  logic        root_take;
+  // two steps a cycle
+  logic [47:0] divide_middle;
+  logic        divide_take_first;
+  logic        divide_take_second;
+  logic [47:0] divide_next;
+  logic [39:0] root_trial_first;
+  logic        root_take_first;
+  logic [39:0] root_middle;
+  logic [39:0] root_value_middle;
+  logic [39:0] root_trial_second;
+  logic        root_take_second;
+  logic [39:0] root_next;
+  logic [39:0] root_value_next;
 
-  assign divide_trial = remainder - divisor;
-  assign divide_take = remainder >= divisor;
-  assign root_trial = root_value | root_bit;
-  assign root_take = remainder[39:0] >= root_trial;
+  assign divide_take_first = remainder >= divisor;
+  assign divide_middle = divide_take_first ? remainder - divisor : remainder;
+  assign divide_take_second = divide_middle >= (divisor >> 1);
+  assign divide_next = divide_take_second ? divide_middle - (divisor >> 1) : divide_middle;
+
+  assign root_trial_first = root_value | root_bit;
+  assign root_take_first = remainder[39:0] >= root_trial_first;
+  assign root_middle = root_take_first ? remainder[39:0] - root_trial_first : remainder[39:0];
+  assign root_value_middle = root_take_first ? (root_value >> 1) | root_bit : root_value >> 1;
+  assign root_trial_second = root_value_middle | (root_bit >> 2);
+  assign root_take_second = root_middle >= root_trial_second;
+  assign root_next = root_take_second ? root_middle - root_trial_second : root_middle;
+  assign root_value_next = root_take_second ? (root_value_middle >> 1) | (root_bit >> 2) : root_value_middle >> 1;
 
   logic last_step;
 
-  assign last_step = root_mode ? (step == 5'(ROOT_STEPS - 1)) : (step == 5'(DIVIDE_STEPS - 1));
+  assign last_step = root_mode ? (step == 5'(ROOT_CYCLES - 1)) : (step == 5'(DIVIDE_CYCLES - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,19 +113,13 @@ module jade_out_divider (
     end else if (busy) begin
       step <= step + 5'd1;
       if (root_mode) begin
-        if (root_take) begin
-          remainder <= {8'd0, remainder[39:0] - root_trial};
-          root_value <= (root_value >> 1) | root_bit;
-        end else begin
-          root_value <= root_value >> 1;
-        end
-        root_bit <= root_bit >> 2;
+        remainder <= {8'd0, root_next};
+        root_value <= root_value_next;
+        root_bit <= root_bit >> 4;
       end else begin
-        if (divide_take) begin
-          remainder <= divide_trial;
-        end
-        quotient <= {quotient[22:0], divide_take};
-        divisor <= divisor >> 1;
+        remainder <= divide_next;
+        quotient <= {quotient[21:0], divide_take_first, divide_take_second};
+        divisor <= divisor >> 2;
       end
     end
   end

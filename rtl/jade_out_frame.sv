@@ -75,8 +75,9 @@ module jade_out_frame (
   assign copy_done = copying & (step == 4'd12);
 
   // The next word waits in a staging register that refills one cycle after
-  // it is taken, so that m_axis_tready only enables the output flops. A frame
-  // therefore leaves at most one word every two cycles.
+  // it is taken, so that m_axis_tready only enables the output flops. While
+  // m_axis_tready stays high a frame leaves at most one word every two
+  // cycles, and after a stall the staged word follows in the next cycle.
   logic        valid;
   logic        load;
   logic        fill;

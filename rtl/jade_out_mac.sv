@@ -13,6 +13,8 @@ module jade_out_mac (
   input  logic [7:0]         issue_dest,
   input  logic signed [23:0] issue_a,
   input  logic signed [23:0] issue_b,
+  input  logic               issue_fused,
+  input  logic signed [23:0] issue_addend,
 
   output logic [3:0]         pending,
   output logic [3:0][7:0]    pending_dest,
@@ -38,6 +40,8 @@ module jade_out_mac (
   logic       s1_negb;
   logic signed [23:0] s1_a;
   logic signed [23:0] s1_b;
+  logic       s1_fused;
+  logic signed [23:0] s1_addend;
 
   logic       s2_valid;
   control_t   s2_control;
@@ -48,6 +52,8 @@ module jade_out_mac (
   logic signed [20:0] s2_bottom_high;
   logic [19:0]        s2_bottom_low;
   logic signed [24:0] s2_sum;
+  logic       s2_fused;
+  logic signed [23:0] s2_addend;
 
   logic       s3_valid;
   logic       s3_first;
@@ -56,6 +62,8 @@ module jade_out_mac (
   logic [1:0] s3_shift;
   logic [7:0] s3_dest;
   logic signed [48:0] s3_term;
+  logic       s3_fused;
+  logic signed [23:0] s3_addend;
 
   logic       s4_valid;
   logic       s4_write;
@@ -79,6 +87,8 @@ module jade_out_mac (
     s1_negb <= issue_negb;
     s1_a <= issue_a;
     s1_b <= issue_b;
+    s1_fused <= issue_fused;
+    s1_addend <= issue_addend;
   end
 
   // partial products of 8-bit thirds of a and 12-bit halves of b
@@ -117,6 +127,8 @@ module jade_out_mac (
     s2_bottom_high <= a_bottom * b_high;
     s2_bottom_low <= a_bottom[7:0] * b_low[11:0];
     s2_sum <= s1_negb ? (wide_a - wide_b) : (wide_a + wide_b);
+    s2_fused <= s1_fused;
+    s2_addend <= s1_addend;
   end
 
   // full term
@@ -154,17 +166,21 @@ module jade_out_mac (
     s3_shift <= s2_control.shift;
     s3_dest <= s2_control.dest;
     s3_term <= s2_control.sum ? (sum_term <<< 16) : product;
+    s3_fused <= s2_fused;
+    s3_addend <= s2_addend;
   end
 
-  // accumulate
+  // accumulate, from zero or from the addend of a fused update
   logic signed [51:0] signed_term;
+  logic signed [51:0] start_value;
   logic signed [51:0] next_value;
 
   logic signed [51:0] wide_term;
 
   assign wide_term = {{3{s3_term[48]}}, s3_term};
   assign signed_term = s3_neg ? -wide_term : wide_term;
-  assign next_value = (s3_first ? 52'sd0 : accumulator) + signed_term;
+  assign start_value = s3_fused ? {{12{s3_addend[23]}}, s3_addend, 16'd0} : 52'sd0;
+  assign next_value = (s3_first ? start_value : accumulator) + signed_term;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

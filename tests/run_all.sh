@@ -16,12 +16,14 @@ add() {
 add model_engine "python3 model/engine.py --selftest"
 add model_cov "python3 model/cov.py --selftest"
 add model_out "python3 model/out.py --selftest"
+add model_out_pairs "python3 model/out.py --pairs"
 add model_cases "python3 model/make_cases.py --check"
 
 # unit benches
 add unit_engine "bash tests/engine/run.sh"
 add unit_cov "bash tests/cov/run.sh"
 add unit_out "bash tests/out/run.sh"
+add unit_out_chain "bash tests/out/run.sh chain"
 add unit_regs "bash tests/regs/run.sh"
 
 # block testbench, every run

@@ -107,9 +107,10 @@ stands for a complex noise power of ``N * 2**exp / 540`` per sample. Note that
 the noise field is only as fine as one eigenvalue word, so at high SNR it often
 reads 0 or 1.
 
-Paths come in the order of the pairing, not sorted by power. The powers are
-those of uncorrelated paths, and two equal paths report equal powers whatever
-their angle and delay.
+Paths come in the order of the pairing, not sorted by power. Each power is that
+of its own path, for paths that the smoothing leaves correlated as for
+uncorrelated ones, so two equal paths report equal powers whatever their angle
+and delay.
 
 Example
 ~~~~~~~
@@ -128,14 +129,15 @@ give this frame (sequence number 3).
      - ``0x00000001_001A0203``
      - seq 3, 2 paths, exp 26, status 0, noise 1
    * - path
-     - ``0x000065D2_DF6832E0``
-     - angle 13,024 (``mu`` 1.2487), delay -8,344 (``nu`` 0.8000), power 26,066
+     - ``0x000065A7_DF6832E0``
+     - angle 13,024 (``mu`` 1.2487), delay -8,344 (``nu`` 0.8000), power 26,023
    * - path, last
-     - ``0x000065A7_DF6D081A``
-     - angle 2,074 (``mu`` 0.1988), delay -8,339, power 26,023
+     - ``0x0000657B_DF6D081B``
+     - angle 2,075 (``mu`` 0.1989), delay -8,339, power 25,979
 
-A power of 26,066 at exponent 26 is ``1.749e12`` accumulator units, and
-``1.749e12 / 6480`` is ``2.70e8``, the square of the amplitude ``16,423``.
+A power of 26,023 at exponent 26 is ``1.746e12`` accumulator units, and
+``1.746e12 / 6480`` is ``2.695e8``, the square of the amplitude ``16,417``
+(the frame's is 16,422).
 
 Frames without paths
 ~~~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,7 @@ A matrix passes through four phases, one matrix at a time.
      - 83
    * - Solve
      - run the program
-     - 4,102
+     - 4,254
    * - Wait
      - hold until the frame buffer has sent the previous frame
      - 0 while the sink keeps up
@@ -41,7 +41,8 @@ A matrix passes through four phases, one matrix at a time.
      - 13
 
 Measured in the unit testbench with an engine always ready, one matrix takes
-4,200 cycles from one engine release to the next, against the 5,000 allowed.
+4,356 cycles from one engine release to the next, against the 5,000 allowed and
+under the 4,420 that two engines need between estimates.
 An engine is held for 69 cycles from the first read to its release, because
 only one read port is used and the register file takes one word a cycle.
 The frame buffer holds one frame, so the next matrix is fetched while that frame
@@ -168,35 +169,63 @@ Pairing and power
 
 The noise power ``sigma^2`` is the mean of the 12 - d eigenvalues left out, and
 the corrected signal eigenvalues are ``lambda'_k = lambda_k - sigma^2`` (1.0 for
-an unused path). With ``L = diag(lambda')``, both solutions are made symmetric,
-``Phi = sym(L^-1/2 Psi L^1/2)``, where ``sym(A) = (A + A^T) / 2``. In the
-noise-free case ``L^-1/2 Psi L^1/2`` is already symmetric for uncorrelated paths,
-because ``Psi = T Omega T^-1`` and ``T P T^T = L`` for the diagonal matrix
-``P`` of the path powers. The symmetric ``Phi_mu`` and ``Phi_nu`` share their eigenvectors
-``U``, and the pairing eigenvectors with unit columns are the columns of
-``T = L^1/2 U``, normalized. The path power is then
-``diag(T^-1 L T^-T)_k = sum_i lambda'_i U_ik^2``, exactly.
+an unused path). With ``L = diag(lambda')`` the unit works on
+``A = L^-1/2 Psi L^1/2`` of each dimension. In the noise-free case
+``Psi = T Omega T^-1`` for both dimensions with the same eigenvectors ``T``, so
+one real similarity ``M`` makes ``M^-1 A_mu M`` and ``M^-1 A_nu M`` diagonal,
+and their diagonals are the paired eigenvalues ``tan(mu_k / 2)`` and
+``tan(nu_k / 2)``. For uncorrelated paths ``A`` is symmetric, because
+``T P T^T = L`` for the diagonal matrix ``P`` of the path powers, and ``M`` is
+orthogonal. Paths that the smoothing leaves correlated make ``A`` unsymmetric.
+Two paths at one delay, for example, are decorrelated only by the six antenna
+offsets and keep a correlation of ``|sum_k exp(j k dmu)| / 6`` over
+``k = 0 .. 5``, and no orthogonal ``M`` diagonalizes their ``A``.
 
-We take ``U`` from a joint Jacobi diagonalization of ``Phi_mu`` and ``Phi_nu``,
-so no fixed weighting of the two solutions is needed and two paths that share an
-angle or a delay still separate. For pivot ``(p, q)`` both matrices give
-``h = ((a_qq - a_pp) / 2, a_pq)``, and the rotation angle is
-``theta = atan2(2 sum h_1 h_2, sum (h_1^2 - h_2^2)) / 4``, the principal axis of
-``sum h h^T``. Both matrices and ``U`` are rotated by ``theta`` (pairs
-``x' = c x - s y``, ``y' = s x + c y``, and the new diagonal and off-diagonal
-pair from ``c^2``, ``s^2`` and ``cs``). Three cyclic sweeps of the six pivots
-(0,1), (0,2), (0,3), (1,2), (1,3), (2,3) are done. Three were enough in our
-trials, where a fourth gave the same error figures over 300 random scenes.
+``M`` is found in two steps, and two paths that share an angle or a delay still
+separate in both, because neither weights one dimension against the other.
+
+#. A joint Jacobi diagonalization of the symmetric parts
+   ``Phi = (A + A^T) / 2`` gives an orthogonal ``U``. For pivot ``(p, q)`` both
+   matrices give ``h = ((a_qq - a_pp) / 2, a_pq)``, and the rotation angle is
+   ``theta = atan2(2 sum h_1 h_2, sum (h_1^2 - h_2^2)) / 4``, the principal
+   axis of ``sum h h^T``. Both matrices and ``U`` are rotated by ``theta``
+   (pairs ``x' = c x - s y``, ``y' = s x + c y``, and the new diagonal and
+   off-diagonal pair from ``c^2``, ``s^2`` and ``cs``). Three cyclic sweeps of
+   the six pivots (0,1), (0,2), (0,3), (1,2), (1,3), (2,3) are done.
+#. ``B = U^T A U`` is formed in full for both dimensions, and one sweep of
+   shear pairs over the same pivots removes its skew part. For pivot
+   ``(p, q)``, with ``D = B_qq - B_pp`` and ``n = (B_pq - B_qp) / 2`` of both
+   dimensions, ``t = sin(atan(sum n D / sum D^2))``. Both ``B`` are then
+   transformed by the shear ``S = I + t E_pq`` and after it by
+   ``I + t E_qp`` (column ``q`` plus ``t`` times column ``p``, then row ``p``
+   minus ``t`` times row ``q``), each an exact similarity. To first order
+   ``t`` cancels the skew pair, and it never exceeds 1, so paths that are too
+   close to separate cannot blow the transform up. ``C = U S`` and
+   ``R = S^-1`` follow the shears.
 
 The path results are then
 
-* ``mu_k = 2 atan(Phi_mu[k][k])`` and ``nu_k = 2 atan(Phi_nu[k][k])``,
-* ``P_k = sum_i lambda'_i U_ik^2``, in eigenvalue word units.
+* ``mu_k = 2 atan(B_mu[k][k])`` and ``nu_k = 2 atan(B_nu[k][k])``,
+* ``P_k = (sum_i lambda'_i C_ik^2) (sum_j R_kj^2)``, in eigenvalue word units.
+
+The power comes from the unit steering vectors of the signal subspace, the
+columns of ``T = L^1/2 C N^-1`` with ``N`` their norms
+(``N_kk^2 = sum_i lambda'_i C_ik^2``). Because ``C^-1 = R U^T``,
+``diag(T^-1 L T^-T) = diag(N R R^T N)``, which is the product above. For
+uncorrelated paths ``S = I`` and ``P_k = sum_i lambda'_i U_ik^2``.
 
 Take two uncorrelated unit-power paths with real unit steering vectors of inner
 product 0.6. The signal eigenvalues are 1.6 and 0.4, ``T`` has the columns
 ``(0.894, 0.447)`` and ``(0.894, -0.447)``, and ``diag(T^-1 L T^-T)`` gives 1
-and 1. The eigenvalues alone would report 6 dB between two equal paths.
+and 1. The eigenvalues alone would report 6 dB between two equal paths. Two
+paths at one delay 2.6 rad apart in angle have a correlation of 0.17, and the
+Jacobi step alone would report their angles 0.025 rad off and their powers 3%
+and 5% high. The shear sweep brings both within the tolerances (section
+Accuracy).
+
+With noise, ``Psi_mu`` and ``Psi_nu`` no longer share their eigenvectors
+exactly, and the diagonals are those of the pair's joint diagonalization. They
+differ from the eigenvalues of either matrix by the order of the noise.
 
 Sign convention
 ~~~~~~~~~~~~~~~
@@ -228,7 +257,8 @@ may repeat up to 16 times, stepping each address by its own stride (0, 1, 4, 5,
    * - ADD
      - ``acc = acc + (+/-)(R[a] +/- R[b]) * 65,536``, with the same options
    * - AXPY
-     - ``R[d] = R[d] +/- R[a] R[b]``, two cycles
+     - ``R[d] = R[d] +/- R[a] R[b]``, one cycle when ``R[a]`` stays put (read
+       once before the first), else two
    * - ROTP
      - ``R[a], R[b] = c R[a] - s R[b], s R[a] + c R[b]`` with the last CORDIC
        cosine and sine, four cycles
@@ -243,6 +273,9 @@ may repeat up to 16 times, stepping each address by its own stride (0, 1, 4, 5,
        ``atan2(R[b], R[a])`` without limit
    * - ROT
      - cosine and sine of ``R[a]`` (units of ``pi / 65,536``) into words 8 and 9
+   * - VROT
+     - VEC of ``R[a]`` and ``R[b]``, then ROT by that angle or a quarter of it
+       (rounded half to even), in one CORDIC run
    * - LOOP
      - go back to the start of the Jacobi sweep until it has run three times
    * - END
@@ -250,19 +283,22 @@ may repeat up to 16 times, stepping each address by its own stride (0, 1, 4, 5,
 
 The sequencer issues one multiply or sum a cycle into the pipeline (operands,
 partial products, term, accumulate, round and write). It stalls while an operand
-has a write in flight, which costs up to four cycles on a dependent step. DIV,
-SQRT, VEC and ROT run one at a time and the sequencer waits for them. The
-program has 536 instructions.
+has a write in flight, which costs up to four cycles on a dependent step. An
+AXPY whose ``R[a]`` stays put reads it once and then reads ``R[d]`` and ``R[b]``
+on the two ports in one cycle, and the pipeline adds ``R[d]`` in at the
+accumulate stage. DIV, SQRT, VEC, ROT and VROT run one at a time and the
+sequencer waits for them. The program has 724 instructions.
 
 Divider and CORDIC
 ~~~~~~~~~~~~~~~~~~
 
-The divider takes ``|a| * 65,536 / |b|`` one quotient bit a cycle (24 bits),
+The divider takes ``|a| * 65,536 / |b|`` two quotient bits a cycle (24 bits),
 rounds half to even from the remainder, applies the sign and saturates. The
-square root takes ``a * 65,536`` two radicand bits a cycle (20 result bits) and
-rounds up when the remainder exceeds the root, which is half to even because a
-tie cannot occur. Both latch their operands and prepare them in the next cycle,
-and the result is written 26 (divide) or 22 (root) cycles after the start.
+square root takes ``a * 65,536`` four radicand bits a cycle (20 result bits)
+and rounds up when the remainder exceeds the root, which is half to even
+because a tie cannot occur. Both latch their operands and prepare them in the
+next cycle, and the result is written 14 (divide) or 12 (root) cycles after the
+start.
 
 The CORDIC does 18 steps, two a cycle, on 26-bit lanes and a 30-bit angle with
 the table ``alpha_i = round(atan(2**-i) / pi * 2**20)``. In vectoring the
@@ -274,7 +310,10 @@ in full-range mode where ``x < 0``). In rotation the lanes start at
 angle is shifted left by 4 bits and each step turns towards a zero angle. Cosine
 and sine are rounded half to even by 6 bits. An angle of exactly 0 gives 1.0 and
 0, so a pivot between a used and an unused path leaves both exactly as they
-were. Its result is registered and written 12 cycles after the start.
+were. Its result is registered and written 12 cycles after the start. A VROT
+turns the rounded angle of its vectoring pass into the start of a rotation
+pass, in the cycle of the vectoring's last result, and writes the cosine and
+sine 23 cycles after the start.
 
 Output stage
 ~~~~~~~~~~~~
@@ -285,7 +324,7 @@ and the valid flop load whenever ``m_axis_tready`` is high or the stage is
 empty. ``m_axis_tready`` therefore reaches only those 66 load enables and the
 staging flag. The staging register refills in the cycle after its word is
 taken, so while ``m_axis_tready`` stays high words leave at most every second
-cycle, which is far more than one frame in 4,200 cycles needs. During a stall
+cycle, which is far more than one frame in 4,356 cycles needs. During a stall
 the staging register refills behind the held word, so the next word can follow
 in the cycle after the held one is taken. No word is lost or repeated.
 ``m_axis_tvalid`` is the valid flop gated by ``rst_n``. ``ev_result_out``
@@ -300,16 +339,32 @@ Q2.12 eigenvectors as an ideal engine would (in a shuffled order and with random
 signs), and runs the unit. Every angle and delay must be within 0.002 rad and
 every power within 1% of the truth. The scenes include two equal paths pi/3
 apart with the same delay and two paths of steering correlation 0.6, and both
-also run through the covariance and engine models. At a noise power 30 dB under
-the paths the errors are below 0.0005 rad and 0.02%.
+also run through the covariance and engine models, as does a clean frame of two
+paths at one delay 2.6 rad apart in angle (amplitudes 9,000 and 8,000). At a
+noise power 30 dB under the paths the errors are below 0.0005 rad and 0.1%.
 
-Over 300 random scenes of two to four paths the median angle error was 0.0002
-rad and 95% of the powers were within 0.6%. The scenes that miss have two paths
-closer than about 0.7 rad in ``(mu, nu)``, where the weaker eigenvalue can fall
-under the relative threshold or the solve becomes ill-conditioned.
+A second test (``python3 model/out.py --pairs``, and on the RTL the output
+unit bench's chain run) takes 24 random clean pairs of paths at one delay, 1 to
+5 rad apart in angle, and 24 at one angle, 1 to 5 rad apart in delay, with
+``|mu|`` and ``|nu|`` up to 3.0, through the covariance and engine models. The
+worst errors are 0.00233 rad and 0.19% at one delay and 0.00102 rad and 0.05% at
+one angle. The one frame beyond 0.002 rad, two paths 1.27 rad apart, is a
+listed miss of both tests. The engine's eigenvectors set its error: the same
+pairing in floating point on them is as far off, and on a floating-point
+eigendecomposition of the same covariance it is within 0.00002 rad.
+
+Over 300 random scenes of two to four paths on an ideal engine, 30 dB over the
+noise (``python3 model/out.py --survey``, run ``out-survey``), the median angle
+error is 0.00019 rad and 95% of the powers are within 0.16%. Of the 28 scenes
+that miss, 25 have two paths closer than about 0.7 rad in ``(mu, nu)``, where
+the weaker eigenvalue can fall under the relative threshold or the solve
+becomes ill-conditioned. Of the other three, one loses its weakest path under
+the relative threshold, one has a path at 2.995 rad, where the pivot saturates
+(below), and one with a path at -2.933 rad is 0.0044 rad off.
 
 The range of the solve is limited by the word format. The pivot angle sums
-squares of ``Phi`` entries divided by 16, so it saturates when an entry passes
-about 22, that is beyond ``|mu|`` or ``|nu|`` of about 175 degrees. ``Phi``
+squares of ``Phi`` entries divided by 16, and so does the shear parameter of
+diagonal differences of ``B``, so they saturate when an entry passes about 22,
+that is beyond ``|mu|`` or ``|nu|`` of about 175 degrees. ``Phi``
 itself saturates at ``tan(mu / 2) = 128`` (179 degrees). Either sets the
 saturated bit.

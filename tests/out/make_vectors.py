@@ -70,12 +70,34 @@ def cases(count, seed):
     return listed, tags
 
 
+def chain_cases():
+    """Correlated pairs through the covariance and engine models, and the
+    frames whose result misses the specification's tolerances."""
+    listed, tags, misses = [], [], []
+    for n, (name, paths) in enumerate(out.correlated_scenes()):
+        exp, eigen, vector_words = out.chain_images(out.waves(paths))
+        tag = out.pack_tag(n & 0xFF, 4, 13, 0)
+        listed.append((exp, eigen, vector_words))
+        tags.append(tag)
+        header, reported = out.decode(out.result_frame(eigen, vector_words, exp, tag))
+        angle, delay, ratio = out.chain_errors(paths, reported, exp)
+        if header["paths"] != 2 or max(angle, delay) > out.TOLERANCE_ANGLE or ratio > out.TOLERANCE_POWER:
+            misses.append(f"frame {n}, {name}: {header['paths']} paths, errors {angle:.5f} {delay:.5f} rad, "
+                          f"{100 * ratio:.2f}%")
+    return listed, tags, misses
+
+
 def main():
     folder = Path(sys.argv[1])
-    count = int(sys.argv[2])
     seed = int(sys.argv[3])
     folder.mkdir(parents=True, exist_ok=True)
-    listed, tags = cases(count, seed)
+    if sys.argv[2] == "chain":
+        listed, tags, misses = chain_cases()
+        count = len(listed)
+        (folder / "misses.txt").write_text("".join(line + "\n" for line in misses))
+    else:
+        count = int(sys.argv[2])
+        listed, tags = cases(count, seed)
     images, meta, expected = [], [], []
     frames = 0
     for (exp, eigen, vector_words), tag in zip(listed, tags):

@@ -21,6 +21,19 @@ run() {
   fi
 }
 
+# correlated pairs through the covariance and engine models: bit-exact words,
+# and each frame within the specification's tolerances
+if [[ ${1:-} == chain ]]; then
+  run chain chain 5 +ready=60
+  misses=$work/chain/misses.txt
+  if [[ -s $misses ]]; then
+    echo "chain: $(wc -l < "$misses") frames beyond the tolerances:"
+    sed 's/^/    /' "$misses"
+    status=1
+  fi
+  exit $status
+fi
+
 # the bench must catch a wrong word
 folder=$work/corrupt
 python3 "$root/tests/out/make_vectors.py" "$folder" 4 9
