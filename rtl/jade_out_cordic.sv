@@ -53,6 +53,9 @@ module jade_out_cordic (
   logic                chain_mode;
   logic                quarter_mode;
   logic                chain_turn;
+  logic [23:0]         angle_next;
+  logic [23:0]         angle_quarter;
+  logic                quarter_up;
   logic [1:0]          turn;
   logic                zero;
   logic [3:0]          cycle;
@@ -204,10 +207,6 @@ module jade_out_cordic (
   logic signed [23:0] half_turn;
 
   assign half_turn = !turn[0] ? 24'sd0 : turn[1] ? -24'sd65536 : 24'sd65536;
-
-  logic [23:0] angle_next;
-  logic [23:0] angle_quarter;
-  logic        quarter_up;
 
   always_comb begin
     if (full_mode) begin
