@@ -17,14 +17,14 @@ set block [ord::get_db_block]
 # is checked against the function of its driver and, where given, a net that
 # the driver reads; equivalence with revision 1.1 proves the rest.
 set base_nets {
-  in_reset   {_028619_ OA222 {test_mode} "register block reset, active high"}
-  write_irq  {_045683_ AND3  {} "write strobe of IRQ_STATUS"}
-  load_en    {_045689_ AO21  {} "IRQ_ENABLE written, or reset"}
-  load_en_n  {_045690_ INV   {_045689_} "its complement"}
-  select_4_n {_045659_ NAND2 {} "read select of IRQ_STATUS, active low"}
-  select_5_n {_045656_ NAND2 {} "read select of IRQ_ENABLE, active low"}
-  select_1   {_045664_ AO32  {} "read select of VERSION"}
-  hold       {_046397_ OA211 {_020817_} "read data held in this cycle"}
+  in_reset   {_031318_ OA222 {test_mode} "register block reset, active high"}
+  write_irq  {_050087_ AND3  {} "write strobe of IRQ_STATUS"}
+  load_en    {_050088_ AO21  {} "IRQ_ENABLE written, or reset"}
+  load_en_n  {_050089_ INV   {_050088_} "its complement"}
+  select_4_n {_048708_ NAND2 {} "read select of IRQ_STATUS, active low"}
+  select_5_n {_048703_ NAND2 {} "read select of IRQ_ENABLE, active low"}
+  select_1   {_048709_ AO32  {} "read select of VERSION"}
+  hold       {_067931_ OA211 {_020889_} "read data held in this cycle"}
 }
 set nets {}
 dict for {key entry} $base_nets {
