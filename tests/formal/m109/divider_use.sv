@@ -145,7 +145,7 @@ module out_top (
   assign cordic_open = u_out.u_core.u_cordic.prepare || u_out.u_core.u_cordic.busy
                        || u_out.u_core.u_cordic.finish || u_out.u_core.u_cordic.result_valid;
   assign divide_kind = kind == 4'd4 || kind == 4'd5;
-  assign cordic_kind = kind == 4'd6 || kind == 4'd7;
+  assign cordic_kind = kind == 4'd6 || kind == 4'd7 || kind == 4'd10;
 
   // phase codes: fetch IDLE 0, unit FETCH 0 and RUN 1
 `ifndef RULES_ONLY
