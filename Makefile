@@ -4,7 +4,7 @@ NUM_ENGINES ?= 2
 
 # Levels: jade, the base at 1.05 GHz with spare cells; jade_eco1, revision
 # 1.1 made in metal alone on jade's routed database; jade_1100, the 1.1 GHz
-# grade of release 1.2 in the same die and pins; and jade_lp, revision 1.1
+# grade, laid out from synthesis in the same die and pins; and jade_lp, revision 1.1
 # with gated memory clocks, laid out from synthesis in the same die and pins.
 # LEVEL selects one, and each builds in a folder of its own. jade and
 # jade_1100 build from rtl/. jade_eco1's RTL and testbench are copies with the
@@ -344,26 +344,28 @@ signoff-level: final check-floorplan check-final-floorplan check-scan check-xpro
   formal $(LEVEL_CHECKS_$(LEVEL))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The grade keeps the layout of release 1.2: its final DEF must still be the
-# released one, and its frozen pins are held to jade's final DEF.
-RELEASED_GRADE_DEF_SHA256 := da889757e1e363e7dd3a7695e7c39833b244f239b77a3855cb2830ab81fa2e93
+# The grade's final DEF must still be the one that release 1.5 signed off,
+# and its frozen pins are held to jade's final DEF.
+RELEASED_GRADE_DEF_SHA256 := 501bd9a1ebdb7dd160d276ccdb84d2b2a3587690df840227d2a145931033b3be
 released-layout:
 	echo "$(RELEASED_GRADE_DEF_SHA256)  $(BUILD)/flow/jade_final.def" | sha256sum --check
 	$(MAKE) --no-print-directory LEVEL=jade final
 
-# The released levels do not move when jade_lp is added: each one's final DEF
-# must still be the one that its release signed off.
-RELEASED_DEF_SHA256_jade := da4f33a0b5ed07ca7ba78680bc63ef0cc6ebb6e8bc0429b380eb9113a87e4ba3
-RELEASED_DEF_SHA256_jade_eco1 := b5b5fdc6bede584e2d28f227b44db6afce35a86347bf4dfdeb3f0fbd6be194e4
+# Each level's final DEF must still be the one that release 1.5 signed off.
+RELEASED_DEF_SHA256_jade := 40d9687045fd11f7af71b0771a54dd5109e35acdab0fcf77d20a4b43b68452d9
+RELEASED_DEF_SHA256_jade_eco1 := a727f9e1a8181061efe48af0439b3386908aa90227f36723288e207fedeb4bba
 RELEASED_DEF_SHA256_jade_1100 := $(RELEASED_GRADE_DEF_SHA256)
+RELEASED_DEF_SHA256_jade_lp := c11f1e2224424da921e9f077bcb3ab6c07c49fcd47fc14b02f286a43828bb80f
 .PHONY: released-layouts
 released-layouts:
 	$(MAKE) --no-print-directory LEVEL=jade final
 	$(MAKE) --no-print-directory LEVEL=jade_eco1 final
 	$(MAKE) --no-print-directory LEVEL=jade_1100 final
+	$(MAKE) --no-print-directory LEVEL=jade_lp final
 	echo "$(RELEASED_DEF_SHA256_jade)  build/flow/jade_final.def" | sha256sum --check
 	echo "$(RELEASED_DEF_SHA256_jade_eco1)  build/jade_eco1/flow/jade_final.def" | sha256sum --check
 	echo "$(RELEASED_DEF_SHA256_jade_1100)  build/jade_1100/flow/jade_final.def" | sha256sum --check
+	echo "$(RELEASED_DEF_SHA256_jade_lp)  build/jade_lp/flow/jade_final.def" | sha256sum --check
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/jade_placed.def --out $(BUILD)/signoff-early
@@ -404,12 +406,13 @@ power-breakdown:
 	mv $(POWER_BREAKDOWN).new $(POWER_BREAKDOWN)
 
 # jade_lp's page adds each memory's clock duty and the plan's prediction,
-# which it computes again from revision 1.1's run eco-held1
-POWER_RUN_NAME ?= lp-whole3
-POWER_BEFORE ?= build/signoff-eco-held1
+# which it computes again from revision 1.1's run eco-held2
+POWER_RUN_NAME ?= lp-whole4
+POWER_BEFORE ?= build/eco-held2
+POWER_BEFORE_NAME ?= eco-held2
 .PHONY: power-breakdown-lp
 power-breakdown-lp:
-	$(PYTHON) scripts/power_lp.py $(POWER_RUN) --name $(POWER_RUN_NAME) --before $(POWER_BEFORE) --before-name eco-held1 \
+	$(PYTHON) scripts/power_lp.py $(POWER_RUN) --name $(POWER_RUN_NAME) --before $(POWER_BEFORE) --before-name $(POWER_BEFORE_NAME) \
 	  > runs/power-breakdown-jade_lp.rst.new
 	mv runs/power-breakdown-jade_lp.rst.new runs/power-breakdown-jade_lp.rst
 

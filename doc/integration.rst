@@ -12,7 +12,10 @@ block.
 
 Figures name the run that made them. Run ``whole-5`` is the whole sign-off
 of jade's layout in release 1.2 (SIGNOFF PASS), and the models' figures come
-from the hand-off views of that same layout. The 1.1 GHz grade ``jade_1100``
+from the hand-off views of that same layout. Release 1.5 lays every level out
+again with the mended output unit and register block. Its figures are in the
+README, section 'Release 1.5', and the figures below stay those of the runs
+they name. The 1.1 GHz grade ``jade_1100``
 has a section of its own below, with the figures of its run ``g-whole-2``.
 Since release 1.2, ``jade`` is rebuilt as a base with spare cells in the same
 die and pins, and revision 1.1 of the block is the level ``jade_eco1``, a
@@ -956,9 +959,8 @@ Known limits and open items
    * - Scan capture (``test_mode`` high, ``scan_en`` low) has no constraints
        of its own, so at-speed capture has not been timed.
      - only ``func`` and ``shift`` are constrained
-   * - Revision 1.1 exists at 1.05 GHz only. The grade keeps the layout of
-       release 1.2, with revision 1.0 and no spare cells, and carrying both
-       to the grade is a later change.
+   * - Revision 1.1 exists at 1.05 GHz only. The grade is revision 1.0 with
+       no spare cells, and carrying both to the grade is a later change.
      - ``jade_1100`` reads ``VERSION`` 0x0100_0002 and has no ``READY``
    * - No SoC top has been built with the block, so the halo and the grid
        connection from the Pad layer are untried. Flat timing ran at a small

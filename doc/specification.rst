@@ -536,7 +536,8 @@ Levels
    * - ``jade_1100``
      - 1.0 at 1.1 GHz
      - ``rtl/``
-     - the layout of release 1.2, without spare cells
+     - built by the flow from synthesis, without spare cells, in ``jade``'s
+       die and pins
      - section 'Speed grade 1.1 GHz'
    * - ``jade_lp``
      - 1.1 at 1.05 GHz, low power
@@ -555,9 +556,9 @@ testbench of ``jade_eco1`` are copies in its build folder with the patches in
 (``test=ready``). Each level builds in its own folder. The spare cells, the
 released pin list and the grid of the base are switched on by ``jade``'s own
 settings file (``flow/jade/config.mk``), which the grade's settings never
-read, and ``make signoff`` checks that the grade's final DEF is still the one
-of release 1.2. Carrying the spares and revision 1.1 to the grade is a later
-change.
+read, and ``make signoff`` checks that each level's final DEF is the one that
+its release signed off. Carrying the spares and revision 1.1 to the grade is a
+later change.
 
 Revision 1.1
 ~~~~~~~~~~~~

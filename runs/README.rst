@@ -1207,3 +1207,202 @@ that decided something.
        from synthesis to DEF 7b9f5f7e..., 73.3 mW, figures equal to
        ``lp-whole3``'s); slack columns are ``jade_lp``'s. No committed file
        changed in the clone
+   * - ``regs-15``
+     - b7e8925
+     - register bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``021-pairing-and-config-release.rst``: all ten runs pass with
+       40 late writes, 72 fabric resets at the release and 32 core
+       resets inside a fabric reset each; every run failed both
+       cases on the release 1.4 RTL
+   * - ``out-pairs``
+     - d5759ed
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``python3 model/out.py --pairs``: 48 of 49 correlated pairs
+       within 0.002 rad and 1% (19 of 49 with the release 1.4 program);
+       frame 19 0.00233 rad off, a listed miss
+   * - ``out-survey``
+     - d5759ed
+     - model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``python3 model/out.py --survey``: 300 random scenes, median
+       0.00019 rad, 95% of powers within 0.16%, 28 misses (25 with two
+       paths closer than 0.7 rad)
+   * - ``base-l1``
+     - 10b93c2
+     - GDS
+     - +19.0 (flow)
+     - 0
+     - +8.8 (flow)
+     - 6
+     - 0
+     - 19,240
+     - ``021-pairing-and-config-release.rst``: 109,174 cells
+       synthesized; DEF 40d96870...
+   * - ``base-p1``
+     - 10b93c2 and a trial setting
+     - GDS
+     - +12.9 (flow)
+     - 0
+     - +8.3 (flow)
+     - 6
+     - 0
+     - 
+     - two sites of padding round the output register file;
+       reverted
+   * - ``base-p2``
+     - 10b93c2 and trial settings
+     - GDS
+     - +18.0 (flow)
+     - 0
+     - +7.9 (flow)
+     - 12
+     - 0
+     - 
+     - padding and a congestion target of 0.90; reverted
+   * - ``g-l1``
+     - 10b93c2
+     - GDS
+     - +19.9 (flow)
+     - 0
+     - +9.4 (flow)
+     - 92
+     - 0
+     - 
+     - the grade from synthesis; DEF 501bd9a1...
+   * - ``g-p1``
+     - 10b93c2 and a trial setting
+     - GDS
+     - +15.0 (flow)
+     - 0
+     - +9.7 (flow)
+     - 87
+     - 0
+     - 
+     - as ``base-p1``; reverted
+   * - ``g-p2``
+     - 10b93c2 and trial settings
+     - GDS
+     - +20.8 (flow)
+     - 0
+     - +9.4 (flow)
+     - 129
+     - 0
+     - 
+     - as ``base-p2``; reverted
+   * - ``eco-l1``
+     - bce3b6a
+     - ECO
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - revision 1.1 on ``base-l1``'s spares: 29 spare cells, 52 nets
+       changed and routed alone; DEF a727f9e1...
+   * - ``lp-l1``
+     - 10b93c2
+     - GDS
+     - +15.2 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 
+     - jade_lp from synthesis; 2 edges after repair_timing, none after
+       the last route; DEF c11f1e22...
+   * - ``base-whole3``
+     - base-l1's layout
+     - sign-off, ``--record``
+     - +27.1
+     - 0
+     - +7.7
+     - 6 (flow)
+     - 0
+     - 19,240
+     - SIGNOFF PASS, 28 checks, 38 minutes; 104.5 mW, drop 2.35% and
+       2.11%; DRC clean in 59 of 294 windows
+   * - ``drc-jade-s101``
+     - the same GDS
+     - ``--only drc --seed 101``
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 59 more windows, clean
+   * - ``eco-held2``
+     - eco-l1's layout
+     - sign-off, ``--record``
+     - +27.1
+     - 0
+     - +7.8
+     - 6 (flow)
+     - 0
+     - 
+     - SIGNOFF PASS, 29 checks, 40 minutes; frozen: no cell added,
+       removed, moved or resized
+   * - ``g-whole-4``
+     - g-l1's layout
+     - sign-off, ``--record``
+     - +27.3
+     - 0
+     - +9.2
+     - 92 (flow)
+     - 0
+     - 
+     - SIGNOFF PASS, 29 checks, 37 minutes; 107.9 mW, drop 2.43% and
+       2.19%; estimate 4,040.5 ns, matrix 8,009.2 ns
+   * - ``lp-whole4a``
+     - lp-l1's layout
+     - sign-off, ``--record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - killed by the out-of-memory killer after 9 checks had passed,
+       while the grade's views check (six timing sessions) and the
+       DRC seed ``drc-g-s101`` ran beside it; the seed was stopped
+       and the run started again alone as ``lp-whole4``
+   * - ``lp-whole4``
+     - lp-l1's layout
+     - sign-off, ``--record``
+     - +20.8
+     - 0
+     - +8.8
+     - 0 (flow)
+     - 0
+     - 19,219
+     - SIGNOFF PASS, 29 checks; 73.0 mW on the workload (limit 80.0),
+       drop 1.45% and 1.30%
+   * - ``test-15``
+     - HEAD of the sign-off runs
+     - ``make test``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 entries pass, 2 listed misses (``model_out_pairs``,
+       ``unit_out_chain``, frame 19)

@@ -4,52 +4,52 @@ spare_g000,19.93,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g001,27.38,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g002,47.36,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g003,67.34,11.34,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g004,77.33,21.06,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g005,87.37,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g006,107.35,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g007,127.33,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g008,147.37,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g009,167.35,11.34,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g010,187.38,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g011,19.93,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g012,27.38,30.24,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g013,47.36,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g014,67.34,29.70,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g015,87.37,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g016,107.35,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g017,127.33,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g018,147.37,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g019,167.35,31.32,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g020,187.38,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g021,7.34,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g022,23.22,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g023,47.36,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g024,72.09,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g025,87.37,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g026,107.35,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g027,117.34,61.02,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g028,127.33,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g029,137.38,61.02,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g030,147.37,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g031,167.35,51.30,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g032,187.38,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g033,7.34,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g034,23.22,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g035,47.36,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g036,72.09,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g037,87.37,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g038,107.35,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g039,117.34,81.00,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g040,127.33,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g041,147.37,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g042,167.35,71.28,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g043,187.38,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g044,7.34,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g045,23.22,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g046,47.36,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g047,72.09,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g048,87.37,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_g049,107.35,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g004,87.37,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g005,107.35,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g006,127.33,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g007,147.37,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g008,167.35,11.34,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g009,187.38,11.07,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g010,19.93,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g011,27.38,30.24,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g012,47.36,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g013,67.34,29.70,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g014,87.37,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g015,107.35,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g016,127.33,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g017,147.37,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g018,167.35,31.32,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g019,187.38,31.05,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g020,7.34,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g021,23.22,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g022,47.36,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g023,72.09,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g024,87.37,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g025,107.35,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g026,127.33,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g027,147.37,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g028,167.35,51.30,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g029,187.38,51.03,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g030,7.34,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g031,23.22,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g032,47.36,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g033,72.09,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g034,87.37,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g035,97.36,81.00,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g036,107.35,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g037,117.34,81.00,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g038,127.33,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g039,147.37,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g040,167.35,71.28,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g041,187.38,71.01,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g042,7.34,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g043,23.22,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g044,47.36,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g045,72.09,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g046,87.37,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g047,97.36,100.98,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g048,107.35,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_g049,117.34,100.98,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g050,127.33,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g051,147.37,90.99,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g052,167.35,91.26,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
@@ -74,11 +74,11 @@ spare_g070,127.33,130.95,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g071,147.37,130.95,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g072,167.35,131.22,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
 spare_g073,187.38,130.95,core_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_regs074,122.36,54.54,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_regs075,127.33,54.27,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_regs076,122.36,59.13,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_regs077,127.33,59.40,fabric_clk,3/3,2/2,1/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_regs078,122.36,63.99,fabric_clk,3/3,2/2,1/2,2/2,1/1,1/1,1/1,2/2,2/2
-spare_regs079,127.33,63.72,fabric_clk,0/3,2/2,0/2,0/2,1/1,1/1,1/1,2/2,2/2
-spare_regs080,122.36,68.58,fabric_clk,1/3,2/2,0/2,0/2,0/1,1/1,1/1,0/2,2/2
-spare_regs081,127.33,68.85,fabric_clk,0/3,2/2,0/2,0/2,0/1,0/1,1/1,1/2,2/2
+spare_regs074,93.15,122.31,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_regs075,102.17,122.04,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_regs076,93.15,126.09,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_regs077,102.17,126.09,fabric_clk,1/3,2/2,0/2,0/2,1/1,1/1,1/1,2/2,2/2
+spare_regs078,93.15,130.41,fabric_clk,3/3,2/2,2/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_regs079,102.17,130.14,fabric_clk,0/3,2/2,0/2,0/2,0/1,1/1,1/1,1/2,2/2
+spare_regs080,93.15,134.19,fabric_clk,3/3,2/2,0/2,2/2,1/1,1/1,1/1,2/2,2/2
+spare_regs081,102.17,134.46,fabric_clk,0/3,2/2,0/2,0/2,0/1,0/1,1/1,0/2,2/2
