@@ -243,8 +243,13 @@ frozen check finds its pins, pin order and outline equal to ``jade``'s final
 DEF. Mutant 109 is proved by ``make formal`` as before; its use proof now
 lists VROT among the CORDIC's kinds.
 
+With the release bars, ``jade`` (run ``base-release3``) and ``jade_lp`` (run
+``lp-release2``) give SIGNOFF PASS with their figures equal to the records.
+
 Still open
 ----------
+
+- The release bars were not applied to ``jade_eco1`` and the grade.
 
 - ``jade`` and the grade end global routing with 6 and 92 edges one track
   over their adjusted capacity, each with free tracks, and the detailed

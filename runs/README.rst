@@ -1406,3 +1406,36 @@ that decided something.
      - 
      - 21 entries pass, 2 listed misses (``model_out_pairs``,
        ``unit_out_chain``, frame 19)
+   * - ``early-15``
+     - a8ec6b7
+     - ``--early``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - each level's placed DEF (jade_eco1's final DEF): 5 of 5 groups
+       pass on all four levels
+   * - ``base-release3``
+     - a8ec6b7, base-l1's layout
+     - sign-off, ``--release``
+     - +27.1
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS with the release bars, 29 checks (record
+       included), 30 minutes, figures equal to ``base-whole3``'s
+   * - ``lp-release2``
+     - a8ec6b7, lp-l1's layout
+     - sign-off, ``--release``
+     - +20.8
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
+     - SIGNOFF PASS with the release bars, 30 checks (record
+       included), 30 minutes, figures equal to ``lp-whole4``'s
