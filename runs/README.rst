@@ -1439,3 +1439,14 @@ that decided something.
      - 
      - SIGNOFF PASS with the release bars, 30 checks (record
        included), 30 minutes, figures equal to ``lp-whole4``'s
+   * - ``eco-release2``
+     - 00ae08c, eco-l1's layout
+     - sign-off, ``--release``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped by its own 33-minute time limit before the end of the
+       session, with 26 checks passed and none failed; no verdict
