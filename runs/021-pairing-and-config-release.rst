@@ -138,7 +138,7 @@ repair, on extracted wires:
      - Global-route edges over after repair
      - Final DEF
    * - ``jade``
-     - +19.0
+     - +19.1
      - +8.8
      - 6
      - 40d96870...
@@ -172,7 +172,7 @@ columns'. Two trials on ``jade`` and the grade did not remove them:
      - ``jade`` edges, setup, hold
      - Grade edges, setup, hold
    * - as released (target 0.95)
-     - 6, +19.0, +8.8
+     - 6, +19.1, +8.8
      - 92, +19.9, +9.4
    * - two sites of padding round the file's cells
      - 6, +12.9, +8.3

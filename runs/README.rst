@@ -1247,7 +1247,7 @@ that decided something.
    * - ``base-l1``
      - 10b93c2
      - GDS
-     - +19.0 (flow)
+     - +19.1 (flow)
      - 0
      - +8.8 (flow)
      - 6
@@ -1450,3 +1450,64 @@ that decided something.
      - 
      - stopped by its own 33-minute time limit before the end of the
        session, with 26 checks passed and none failed; no verdict
+   * - ``ci-31``
+     - 1cd2728, clean checkout
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 140 minutes (8,376 s), the first run with sign-off's
+       function groups beside the flows
+   * - ``base-s1``
+     - 1cd2728 and a trial setting
+     - GDS
+     - +20.6 (flow)
+     - 0
+     - +8.7 (flow)
+     - 3
+     - 0
+     - 
+     - ``022-strap-offset-and-clean-release.rst``: M5 straps half a pitch
+       west (offset 0.3 um); the edges move with the straps; not taken
+   * - ``g-s1``
+     - 1cd2728 and a trial setting
+     - GDS
+     - +15.4 (flow)
+     - 0
+     - +9.2 (flow)
+     - 88
+     - 0
+     - 
+     - as ``base-s1`` on the grade; not taken
+   * - ``base-b1``
+     - 1cd2728 and a trial hook
+     - GDS
+     - +17.6 (flow)
+     - 0
+     - +9.0 (flow)
+     - 8
+     - 0
+     - 
+     - ``022-strap-offset-and-clean-release.rst``: a 65% blockage over
+       the output register file during global placement; the file moved
+       south and the edges with it; not taken
+   * - ``clean-12``
+     - 1cd2728, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``, all four
+       levels
+     - +27.1
+     - 0
+     - +7.7
+     - 6 (flow)
+     - 0
+     - 19,240
+     - ``022-strap-offset-and-clean-release.rst``: every own check of every
+       level passed (34 negative cases) and SIGNOFF PASS with the release
+       bars for ``jade`` (28 checks, DEF 40d96870...), ``jade_eco1`` (29,
+       a727f9e1...), ``jade_1100`` (29, 501bd9a1...) and ``jade_lp`` (29,
+       c11f1e22..., 73.0 mW); figures equal to the four records'; the
+       grade's draw took survivor 109 in place of a caught mutant; 250
+       minutes, empty HOME
