@@ -143,10 +143,24 @@ control score 85% (17 of 20, at least 70 required) in place of 90%. The
 figure is not a recorded one. The cause of the different draw was not
 looked for.
 
+DRC windows of jade
+-------------------
+
+After ``clean-12``, eight seeds ran on ``jade``'s GDS, four at a time, each
+``signoff run signoff/jade.toml --only drc --seed N -j 3 --out
+build/drc-jade-sN`` (957 to 1,010 s each), and each passed.
+``scripts/drc_windows.py`` read the windows from each run's clipped GDS
+files: with ``base-whole3``'s 59, seeds 2 to 9 added 44, 39, 28, 21, 15,
+14, 9 and 9 new windows, so 238 of the 294 are judged, all clean, and 56
+were never drawn (most on the west edge, by the input buffers). Seed 101's
+run (``drc-jade-s101``, clean) no longer had its folder, so its windows are
+not in the count. The seeds were taken in order, not chosen to cover the
+rest.
+
 What is open
 ------------
 
 - The overflow of ``jade`` and the grade, above.
-- DRC was judged only in the windows that each run draws (59 of 294 for
-  each level, and 59 more for ``jade``'s seed 101).
+- DRC over the whole die: ``jade`` only, below; the other levels are judged
+  only in the 59 windows that each run draws.
 - The open items of the earlier releases that the README's status names.

@@ -1511,3 +1511,15 @@ that decided something.
        c11f1e22..., 73.0 mW); figures equal to the four records'; the
        grade's draw took survivor 109 in place of a caught mutant; 250
        minutes, empty HOME
+   * - ``drc-jade-s2`` to ``drc-jade-s9``
+     - 1cd2728, base-l1's layout
+     - ``--only drc``
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``022-strap-offset-and-clean-release.rst``: eight seeds, each PASS;
+       with ``base-whole3`` 238 of 294 windows judged, all clean, 56 never
+       drawn
